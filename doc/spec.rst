@@ -1041,6 +1041,12 @@ to the site grid (0.054 × 0.270 um), the core is 169.560 × 237.330 um at 52.0%
 The die keeps 1.08 um on every side for the pins, so it is 171.720 × 239.490
 um, and the core spans x 1.080 to 170.640 and y 1.080 to 238.410.
 
+The outline that the chip sees is the die: 171.720 × 239.490 um (41,125 um²),
+239.490 / 171.720 = 1.395 times taller than wide. The 1.4 of the sizing holds
+for the core (237.330 / 169.560 = 1.400), and the pin margin, equal on every
+side, takes the die's ratio slightly below it. The sign-off goals hold the die
+to 41,120 to 41,130 um² and 1.39 to 1.41.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

@@ -111,3 +111,14 @@ max = 2.0
 [[goal]]
 figure = "bench_promotion_latency"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+min = 41120
+max = 41130
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
