@@ -123,7 +123,16 @@ Without this match the port budgets do not hold.
 
 ``ref_clk`` is the PLL's reference. It must run whenever the block is
 to work, and the PLL locks a fixed time after ``EN`` rises with ``ref_clk``
-running.
+running. It must be 100 MHz within 1% with a duty cycle of 40 to 60%, which the
+PLL's Liberty holds as a minimum period and minimum pulse widths on ``REFCLK``.
+
+The block's clock uncertainty assumes a PLL output with at most 20 ps of
+period jitter peak to peak and a duty cycle of 50% within 3%. The 30 ps of
+setup uncertainty hold that jitter and 10 ps for noise on the tree, and the
+8 ps of hold uncertainty hold noise only. The analog team's PLL must meet these
+figures, or the block must be timed again with its own. The PLL's timing views
+drive ``CLKOUT`` and ``LOCK`` as kit buffers (see :doc:`spec`, *Clocking*), which
+stand in for the real output stages until the analog team's views replace them.
 
 Resets
 ------
