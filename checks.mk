@@ -2,7 +2,7 @@
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/hpf
 CHECKS_DIR := $(BUILD_DIR)/checks
 SCAN_CHAINS := $(ORFS_REPORTS)/scan_chains.txt
-CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS FF,clock-check-$(mode)-$(corner)))
+CLOCK_CHECKS := $(foreach corner,SS TT FF,clock-check-func-$(corner)) $(foreach corner,SS FF,clock-check-shift-$(corner))
 
 .PHONY: own-checks own-checks-rejects scan-shift reset-x vt-share clock-check $(CLOCK_CHECKS) analog-ir check-routed
 
@@ -29,7 +29,7 @@ $(CLOCK_CHECKS): clock-check-%:
 	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_DEF=$(SIGNOFF_DIR)/layout/final.def \
 	  CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 	  openroad -no_init -threads 1 -exit scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks_$*.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|clocks|  )' $(CHECKS_DIR)/clocks_$*.log || tail -5 $(CHECKS_DIR)/clocks_$*.log; \
+	grep -E '^(PASS|FAIL|INFO|clocks|  )' $(CHECKS_DIR)/clocks_$*.log || tail -5 $(CHECKS_DIR)/clocks_$*.log; \
 	exit $$status
 
 analog-ir:

@@ -826,6 +826,18 @@ are LVT, because the same tree in RVT comes to about 350 ps at SS before
 derating. The SRAM clock pins hang on the register tree with no deliberate
 offset.
 
+The skew is the latest clock arrival less the earliest over all sinks of the
+core tree, SRAM clock pins included, at one corner. Both are read as late
+arrivals without the derates, which belong to the timing checks together with
+the clock uncertainty. The 80 ps target holds at SS, TT and FF. In scan shift
+the same tree runs from ``test_clk`` through the core clock mux and has the
+same target. The spread over both trees in shift, the ``ring_clk`` tree
+included, has no target, because shift paths, those between the trees too, are
+held by the hold check of the shift mode with its own margin. The local skew,
+the largest difference of capture and launch arrivals over the timed paths
+between sinks, is reported for setup and hold at each corner, so that the hold
+margin can be read against it.
+
 The budget below is for SS (0.63 V, 100 C) on the routed layout. The estimate
 is for LVT clock cells and sums to about 297 ps, or 312 ps with the 5% late
 derate, which leaves 38 ps against the target for detours.
