@@ -3,15 +3,18 @@
     python3 scripts/analog_supply_ir.py --run build/signoff/hpf --output doc/analog_supply_ir.rst
 
 The run's ir/VDDA.voltage.csv and ir/VSSA.voltage.csv give the voltage at
-each pin of each net. The exit code is 1 when a file is missing or unreadable
-or when a drop is over the limit; the report is written in every case.
+each pin of each net, and ir/VDDA.log and ir/VSSA.log the power drawn on it.
+The exit code is 1 when a file is missing or unreadable or when a drop is over
+the limit; the report is written in every case.
 """
 
 import argparse
 import csv
 import datetime
+import hashlib
 import json
 import re
+import subprocess
 import sys
 import textwrap
 import tomllib
@@ -33,6 +36,49 @@ def worst_drop(path, kind, supply):
         if worst is None or drop > worst[0]:
             worst = (drop, row)
     return worst[0], worst[1], len(rows)
+
+
+def drawn_current(path, supply):
+    """The current of the analysis, from the power that the drop solver put on the net."""
+    match = re.search(r"Total power\s*:\s*(\S+)\s*W", open(path).read())
+    if not match:
+        raise ValueError(f"{path} gives no total power")
+    return float(match.group(1)) / supply
+
+
+def git(folder, *words):
+    result = subprocess.run(["git", "-C", str(folder), *words], capture_output=True)
+    return result.stdout if result.returncode == 0 else None
+
+
+def matches(folder, commit, inputs):
+    """True when every input of the run that the commit holds has the recorded content."""
+    held = 0
+    for path, digest in inputs.items():
+        content = git(folder, "show", f"{commit}:{path}")
+        if content is None:
+            continue
+        held += 1
+        if hashlib.sha256(content).hexdigest() != digest:
+            return False
+    return held > 0
+
+
+def run_commit(run):
+    """The commit whose files the run read: the checkout that holds the run, or else this one's history."""
+    report = run / "report.json"
+    if not report.exists():
+        return None, "the run has no report.json, so its commit is unknown"
+    inputs = json.load(open(report)).get("inputs", {})
+    if not inputs:
+        return None, "the run's report.json lists no inputs, so its commit is unknown"
+    home = git(run.resolve(), "rev-parse", "HEAD")
+    if home and matches(run.resolve(), home.decode().strip(), inputs):
+        return home.decode().strip()[:7], "the checkout that holds the run"
+    for commit in (git(".", "rev-list", "--max-count=200", "HEAD") or b"").decode().split():
+        if matches(".", commit, inputs):
+            return commit[:7], "the newest commit of this checkout whose files match the run's inputs"
+    return None, "no commit holds the files that the run read"
 
 
 def configured(config):
@@ -91,12 +137,17 @@ def main():
             drop, row, count = worst_drop(path, kind, args.supply_v)
         except (OSError, KeyError, ValueError) as error:
             errors.append(f"{net}: {error}")
-            results.append((net, None, None, 0, None))
+            results.append((net, None, None, 0, None, None))
             continue
         written = datetime.datetime.fromtimestamp(path.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
-        results.append((net, 1e3 * drop, row, count, written))
+        try:
+            current_ma = 1e3 * drawn_current(run / "ir" / f"{net}.log", args.supply_v)
+        except (OSError, ValueError) as error:
+            errors.append(f"{net}: {error}")
+            current_ma = None
+        results.append((net, 1e3 * drop, row, count, written, current_ma))
 
-    for net, drop_mv, row, count, _ in results:
+    for net, drop_mv, row, count, _, _ in results:
         if drop_mv is None:
             print(f"FAIL  {net} no drop analysis")
             continue
@@ -110,12 +161,13 @@ def main():
         print(f"      {error}")
 
     result_rows = []
-    for net, drop_mv, row, count, _ in results:
+    for net, drop_mv, row, count, _, current_ma in results:
+        current = "missing" if current_ma is None else f"{current_ma:.2f}"
         if drop_mv is None:
-            result_rows.append((f"``{net}``", "missing", "", f"{args.limit_pct:g}", "", "fail"))
+            result_rows.append((f"``{net}``", "missing", "", f"{args.limit_pct:g}", current, "", "fail"))
         else:
             result_rows.append((f"``{net}``", f"{drop_mv:.3f}", f"{100.0 * drop_mv / (1e3 * args.supply_v):.3f}",
-                                f"{args.limit_pct:g}",
+                                f"{args.limit_pct:g}", current,
                                 f"``{row['Instance']}/{row['Terminal']}`` ({float(row['X location']):g}, "
                                 f"{float(row['Y location']):g})",
                                 "pass" if drop_mv <= limit_mv else "fail"))
@@ -130,6 +182,7 @@ def main():
             feed_rows.append((f"``{net}``", layer, f"{x:.3f}", f"{y:.3f}"))
 
     written = sorted({result[4] for result in results if result[4]})
+    commit, source = run_commit(run)
     power = pll_power_mw(args.config)
     drawn = f"draws {power:g} mW in the analysis" if power is not None else "is fed"
     lines = [
@@ -148,7 +201,8 @@ def main():
         "Results",
         "-------",
         "",
-        table(("Net", "Worst drop (mV)", "Share of supply (%)", "Limit (%)", "Pin and place (um)", "Result"),
+        table(("Net", "Worst drop (mV)", "Share of supply (%)", "Limit (%)", "Current (mA)", "Pin and place (um)",
+               "Result"),
               result_rows),
         "",
     ]
@@ -166,7 +220,11 @@ def main():
         "Run",
         "---",
         "",
-        textwrap.fill(f"The voltages were read from ``{run}/ir`` (files written {', '.join(written) or 'never'}).", 100),
+        textwrap.fill(f"The voltages were read from ``{run}/ir`` (files written {', '.join(written) or 'never'}). "
+                      "The current is the power that the analysis put on each net, divided by the supply.", 100),
+        "",
+        textwrap.fill(f"The run read the files of commit {commit} ({source})." if commit
+                      else f"The run's commit is not known: {source}.", 100),
         "",
     ]
     Path(args.output).write_text("\n".join(lines))
