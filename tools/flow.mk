@@ -232,8 +232,13 @@ VIEW_CORNER_tt := typical
 # The stock flow has no typical corner, so its list is given here and expanded by the stock make.
 VIEW_TYPICAL_LIBS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(CURDIR)/views/ctrl_pll_tt.lib'
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,hpf.lef hpf.v hpf.gds hpf_ss.spef hpf_ff.spef \
-           hpf_func.sdc hpf_shift.sdc hpf_common.sdc hpf_ss.lib hpf_ff.lib hpf_tt.lib)
+KIT_CORNER_ss := SS
+KIT_CORNER_tt := TT
+KIT_CORNER_ff := FF
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(VIEWS_DIR)/hpf_$(mode)_$(corner).sdc))
+
+VIEWS := $(addprefix $(VIEWS_DIR)/,hpf.lef hpf.v hpf.gds hpf.spef hpf_analog_supply_ir.rst \
+           hpf_ss.lib hpf_ff.lib hpf_tt.lib) $(HANDOFF_SDC)
 
 $(VIEW_WORK)/views_%/hpf.lef: $(FINAL_GDS)
 	rm -rf $(@D) $(ORFS_WORK)/logs/asap7/hpf/views_$*
@@ -268,11 +273,25 @@ $(VIEWS_DIR)/hpf.gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The kit's extraction rules hold one process corner, so both corners take the flow's extraction.
-$(VIEWS_DIR)/hpf_ss.spef $(VIEWS_DIR)/hpf_ff.spef: $(FINAL_GDS)
+# The kit's extraction rules hold one RC set, so the flow's one extraction serves every corner.
+$(VIEWS_DIR)/hpf.spef: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $(ORFS_RESULTS)/6_final.spef $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# Each mode's SDC is timed on the final layout and written out with its port budgets resolved,
+# so the files need nothing of this machine. The register that the budgets refer to is the one
+# nearest the mean clock arrival at the session's corner, so every corner has a file of its own.
+$(HANDOFF_SDC): $(VIEWS_DIR)/hpf_%.sdc: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scripts/handoff_timing.tcl \
+                constraints/hpf_func.sdc constraints/hpf_shift.sdc constraints/hpf_common.sdc \
+                views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(KIT_CORNER_$(word 2,$(subst _, ,$*))) \
+	  HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(VIEWS_DIR)/hpf.spef HANDOFF_WRITE=$@ \
+	  openroad -no_init -threads $(THREADS) -exit scripts/handoff_timing.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	test -s $@
+	grep -H '^slack' $(VIEWS_DIR)/sdc_$*.log
+
+# The drop report of the sign-off run in SIGNOFF_DIR, which fails when that run has no drop analysis.
+$(VIEWS_DIR)/hpf_analog_supply_ir.rst: FORCE
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	python3 scripts/analog_supply_ir.py --run $(SIGNOFF_DIR) --output $@
