@@ -48,8 +48,19 @@ check-views:
 	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(VIEWS_DIR)/hpf.lef \
 	  $(foreach corner,ss ff tt,--liberty $(corner)=$(VIEWS_DIR)/hpf_$(corner).lib)
 
+# the hand-off netlist, parasitics and constraints alone against the final timing, in every mode and corner
+.PHONY: check-handoff-sdc check-handoff-sdc-rejects
+
+check-handoff-sdc: $(HANDOFF_SDC) $(VIEWS_DIR)/hpf.v $(VIEWS_DIR)/hpf.spef
+	python3 scripts/check_handoff_sdc.py --netlist $(VIEWS_DIR)/hpf.v --spef $(VIEWS_DIR)/hpf.spef --def $(FINAL_DEF) \
+	  --sdc-dir $(VIEWS_DIR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) \
+	  $(if $(wildcard $(SIGNOFF_DIR)/report.json),--signoff $(SIGNOFF_DIR)/report.json)
+
+check-handoff-sdc-rejects: $(VIEWS_DIR)/hpf_func_ss.sdc $(VIEWS_DIR)/hpf.v $(VIEWS_DIR)/hpf.spef
+	tests/check_handoff_sdc_rejects.sh $(VIEWS_DIR) $(FINAL_DEF) $(CHECKS_DIR)/rejects
+
 # each own check must fail on its bad input
-own-checks-rejects: check-floorplan-rejects
+own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects
 	tests/scan_shift_rejects.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/rejects
 	tests/reset_x_rejects.sh $(FINAL_NETLIST) $(CHECKS_DIR)/rejects
 	tests/check_vt_share_rejects.sh
