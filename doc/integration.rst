@@ -27,29 +27,72 @@ Views
    * - netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block, one file for every corner, because the
+       kit's extraction rules hold a single RC set
    * - SDC
      - the block's constraints, one file for each mode (functional and scan
-       shift)
+       shift) and corner (SS, TT and FF), with every value resolved
    * - PLL abstract and timing model
      - the LEF and the Liberty for each corner of ``ctrl_pll``, written by the
        project
    * - analog-supply IR report
-     - the static drop on ``VDDA`` and ``VSSA`` from bump to PLL pin
+     - the static drop on ``VDDA`` and ``VSSA`` from bump to PLL pin, with the
+       current, the limit and the worst point, from a named sign-off run
 
 The views are made for orientation R0. A mirrored placement moves the PLL to
 the north-west corner and the snoop and promotion pins to the east edge, and it
 needs its own check at the chip level. Every figure that rests on SRAM timing is
 an estimate, because the kit has typical views only for the macros.
 
-``make views`` writes the GDS, the block abstract, the routed netlist, the SPEF
-and the constraints into ``build/views``, and ``make signoff`` writes the
-analog-supply IR report. The block's timing models for the slow, typical and
-fast corners are not delivered yet: ``core_clk`` starts at the PLL output inside
-the block, and the timing model that the layout tool writes relates ports only
-to clock input ports, so it times none of the ports on ``core_clk`` (1,193 of
-1,310). The rule refuses such models rather than hand over untimed ports. The
-outline is fixed since RTL freeze.
+``make views`` writes the files below into ``build/views``. The PLL's own views
+are committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Source
+   * - ``hpf.gds``, ``hpf.v``
+     - the final layout and its netlist
+   * - ``hpf.lef``
+     - the layout tool's abstract of the final layout
+   * - ``hpf.spef``
+     - the flow's extraction of the final layout with the kit's rules
+   * - ``hpf_func_ss.sdc`` to ``hpf_func_ff.sdc``, ``hpf_shift_ss.sdc`` to
+       ``hpf_shift_ff.sdc``
+     - the project's constraints of the mode, timed on the final layout and
+       ``hpf.spef`` at the corner and written out by the timer
+   * - ``hpf_analog_supply_ir.rst``
+     - the drop analysis of the sign-off run that ``SIGNOFF_DIR`` names
+       (``build/signoff/hpf`` unless given), with the run's folder and commit
+   * - ``hpf_ss.lib``, ``hpf_tt.lib``, ``hpf_ff.lib``
+     - not delivered yet
+
+The project's constraints count the port budgets from the mean clock arrival
+of the routed tree, which a script of the sign-off installation measures. The
+delivered SDC holds the result instead: each port budget is placed against the
+clock pin of one register, the one whose arrival lies nearest that mean at the
+corner, and every clock is propagated. That register can differ from corner to
+corner, so each file is for the corner it names. The files name only ports and
+leaf pins of ``hpf.v`` and read in a plain OpenSTA session. Timed with
+``hpf.spef``, the kit's Liberty of the corner and the Liberty of the macros and
+the PLL, they give the block's final timing, and ``make check-handoff-sdc``
+holds the worst setup and hold slack, and the worst slack through every port,
+within 1 ps of it in each mode and corner. The sign-off command extracts the
+layout again on its own, so its slacks differ from those of the views by what
+separates the two extractions.
+
+The analog-supply report fails, and ``make views`` with it, when the sign-off
+run has no drop analysis. ``make analog-ir`` writes the same report as
+:doc:`analog_supply_ir`.
+
+The block's timing models for the slow, typical and fast corners are not
+delivered yet: ``core_clk`` starts at the PLL output inside the block, and the
+timing model that the layout tool writes relates ports only to clock input
+ports, so it times none of the ports on ``core_clk`` (1,193 of 1,310). The rule
+refuses such models rather than hand over untimed ports. The outline is fixed
+since RTL freeze.
 
 Placement and supplies
 ----------------------

@@ -15,3 +15,4 @@ release_first,2026-12-25,01b71cc,sign-off from a clean checkout,118.4,0.0,-51.3,
 shift_test_clock,2026-12-25,7676176,sign-off (slack clocks),93.3,0.0,6.7,0,,,40242,runs/shift_hold_test_clock.rst
 release,2026-12-25,7676176,sign-off from a clean checkout (SIGNOFF PASS),93.3,0.0,6.7,0,0,48524,40242,runs/signoff_release.rst
 clock_skew,2026-12-25,7676176,clock check on the release layout (func SS TT FF and shift SS FF),,,6.7,,,,,runs/clock_skew.rst
+handoff_constraints,2026-12-25,c9c4182,hand-off views against the final timing (func and shift at SS TT FF),100.1,0.0,0.4,,,,,runs/handoff_constraints.rst
