@@ -178,3 +178,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 global_connect
 utl::info FLW 402 "[llength $order] scan flops stitched into $chain_count chains with $lockups lockup latches, order in $report_file"
+
+# spare cells, placed once the chains stand so that they stay off them
+source [file join [file dirname [info script]] spares.tcl]
