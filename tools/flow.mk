@@ -91,7 +91,7 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # global and detailed placement, with the scan chains stitched after global placement
-PLACE_INPUTS = $(STAMP_DIR)/floorplan flow/pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(STAMP_DIR)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(STAMP_DIR)/place: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
