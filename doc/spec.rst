@@ -984,6 +984,40 @@ reason.
 
 SLVT cells are at most 32% of all cells. Flops and clock cells are LVT.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The routed layout is timed again before the final database is written, in both
+modes with their final constraints and at SS and FF, on the layout's own
+extraction. Where a setup or hold check fails, the failing paths are repaired,
+only the new and resized cells are placed, and only the nets whose pins changed
+are routed again, so every other cell and wire stays as detailed routing left it.
+Rounds over both modes go on until one round finds no violation. A layout that
+meets timing passes through unchanged. Spare cells are never sized, moved or
+removed by the repair, and a miss that the repair cannot mend stays in the log
+for sign-off to judge.
+
+.. list-table:: Repair after routing
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Setting
+     - Value
+   * - modes and corners timed
+     - functional and scan shift, each at SS and FF
+   * - setup slack aimed for
+     - 5 ps
+   * - hold slack aimed for
+     - 3 ps
+   * - rounds
+     - at most 3
+   * - routing after the repair
+     - no router violation, antenna violation or unrouted net
+
+The stage's extraction and that of sign-off differ by a few picoseconds of hold
+in either direction, which the hold target covers for the repaired endpoints
+only. TT is left to sign-off.
+
 Memories
 --------
 
