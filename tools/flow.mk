@@ -177,11 +177,67 @@ $(GRT_DB): $(STAMP_DIR)/grt
 	$(ORFS) do-5_1_grt
 
 # detailed route and filler cells
+# 5_route.odb, which the final step reads, is written by the post-route repair below.
 ROUTE_DB := $(ORFS_RESULTS)/5_route.odb
+FILL_DB := $(ORFS_RESULTS)/5_3_fillcell.odb
 
-$(ROUTE_DB): $(GRT_DB)
+$(FILL_DB): $(GRT_DB)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# post-route repair
+# Each mode is timed on the extracted layout in a session of its own, at both corners. A session
+# that finds a setup or hold miss repairs it, legalizes the new and resized cells and routes the
+# touched nets again. Rounds go on, three at most, until one changes nothing, so the last round
+# has timed every mode on the final wires, and a layout that meets timing passes through as it is.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_MODES := func shift
+ECO_ROUNDS := 3
+ECO_INPUTS = flow/eco.tcl constraints/hpf_func.sdc constraints/hpf_shift.sdc constraints/hpf_common.sdc \
+             views/ctrl_pll_ss.lib views/ctrl_pll_ff.lib
+
+$(STAMP_DIR)/eco: $(FILL_DB) FORCE
+	$(call content_stamp,$(ECO_INPUTS),'$(ECO_MODES)' '$(ECO_ROUNDS)')
+
+# $(1) routed database, $(2) work folder, $(3) database written, $(4) extra constraints, or none
+define eco_rounds
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(1) $(2)/current.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  changed=0; \
+	  for mode in $(ECO_MODES); do \
+	    tag=$${round}_$$mode; \
+	    ECO_MODE=$$mode ECO_TAG=$$tag ECO_DIR=$(abspath $(2)) ECO_INPUT=$(abspath $(2))/current.odb \
+	      ECO_OUTPUT=$(abspath $(2))/repaired.odb ECO_EXTRA_SDC=$(4) \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(2))_$$tag \
+	      > $(2)/$$tag.log 2>&1 || { tail -20 $(2)/$$tag.log; exit 1; }; \
+	    grep '^eco:' $(2)/$$tag.log; \
+	    if test -f $(2)/repaired.odb; then mv $(2)/repaired.odb $(2)/current.odb; changed=1; fi; \
+	  done; \
+	  test $$changed = 1 || break; \
+	done; \
+	if cat $(2)/$${round}_*.txt | grep -q -v ' before 0 '; then \
+	  echo "eco: violations remain after round $$round, see $(2)"; \
+	elif test $$round = 1; then \
+	  echo "eco: no setup or hold violation in any mode and corner, database unchanged"; \
+	else \
+	  echo "eco: repaired, and round $$round found no violation in any mode and corner"; \
+	fi
+	mv $(2)/current.odb $(3)
+endef
+
+$(ROUTE_DB): $(FILL_DB) $(STAMP_DIR)/eco
+	$(call eco_rounds,$(FILL_DB),$(ECO_DIR),$@,)
+
+# the repair on a copy of a routed database, with the extra constraints of a test case
+ECO_CASE_DB := $(FILL_DB)
+ECO_CASE_DIR := $(BUILD_DIR)/eco_case
+ECO_CASE_SDC :=
+
+.PHONY: eco-case
+eco-case: $(ECO_CASE_DB)
+	$(call eco_rounds,$(ECO_CASE_DB),$(ECO_CASE_DIR),$(ECO_CASE_DIR)/repaired.odb,$(abspath $(ECO_CASE_SDC)))
 
 # final database, reports and the merged layout
 # The stock step's final DEF leaves out the routing blockages of the PLL keep-out,
