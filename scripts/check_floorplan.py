@@ -31,6 +31,9 @@ KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 
 BLOOM_CHANNEL_UM = 24.0
 CT_CHANNEL_UM = 17.0
+# the lone counter-table column faces east, and its channel ends where the
+# east region begins, this far from the core's east edge
+EAST_REGION_UM = 24.8
 BACK_TO_BACK_UM = 1.5
 WIDTH_TOLERANCE_UM = 0.1
 FIFO_WEST_LIMIT_UM = 30.0
@@ -45,6 +48,14 @@ RESET_SYNC_FLOPS = 4
 FIRST_STAGES = 3
 FIRST_STAGE_NAME = re.compile(r"(^|\.)meta_q[^.]*$")
 CHAIN_COUNT = 8
+
+SPARE_PREFIX = "spare_"
+# worst Manhattan distance from a logic cell to a spare group with the kinds
+# that its fix needs: 20 um of tiling and 2 um for the group's own width
+SPARE_DISTANCE_UM = 22.0
+SPARE_SHARE_BAND = (1.0, 2.0)
+LOGIC_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
+TIE_TYPES = {"CORE_TIEHIGH", "CORE_TIELOW"}
 
 HORIZONTAL = {"M4", "M6"}
 VERTICAL = {"M5", "M7"}
@@ -223,6 +234,12 @@ def check_macros(block, core):
             wanted = BACK_TO_BACK_UM
             name = f"back_to_back_{index // 2}_um"
         report(name, f"{gap:.3f}", f"{wanted} +- {WIDTH_TOLERANCE_UM}", abs(gap - wanted) <= WIDTH_TOLERANCE_UM)
+    lone = lone_channel(columns, core)
+    if lone:
+        name, left, right = lone
+        width = right - left
+        report(f"{name}_um", f"{width:.3f}", f"{CT_CHANNEL_UM} +- {WIDTH_TOLERANCE_UM}",
+               abs(width - CT_CHANNEL_UM) <= WIDTH_TOLERANCE_UM)
 
     flush = all(min(box[1] for _, box in column) - core[1] < ROW_HEIGHT_UM for column in columns)
     report("south_row_flush_with_core", "yes" if flush else "no", "yes", flush)
@@ -246,16 +263,31 @@ def check_macros(block, core):
     return columns, south_top, north_bottom
 
 
-def check_channels(block, columns):
+def lone_channel(columns, core):
+    """The channel east of a last column that faces east, up to the east region."""
+    if len(columns) % 2 == 0 or {inst.getOrient() for inst, _ in columns[-1]} != {"MY"}:
+        return None
+    left = columns[-1][0][1][2]
+    return (f"ct_channel_{(len(columns) - 1) // 2}", left, core[2] - EAST_REGION_UM)
+
+
+def check_channels(block, columns, core):
     cells = [box_um(block, inst.getBBox()) for inst in block.getInsts()
              if inst.getMaster().isCore() and not inst.getMaster().isFiller()]
+    blocked = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    spans = []
     for index in range(0, len(columns) - 1, 2):
-        left_column, right_column = columns[index], columns[index + 1]
         name = "bloom" if index == 0 else f"ct_{index // 2}"
+        spans.append((name, columns[index][0][1][2], columns[index + 1][0][1][0]))
+    lone = lone_channel(columns, core)
+    if lone:
+        spans.append((lone[0].replace("_channel", ""), lone[1], lone[2]))
+    for name, left, right in spans:
         for row, (low, high) in zip(("south", "north"), macro_rows(columns)):
-            region = (left_column[0][1][2], low, right_column[0][1][0], high)
+            region = (left, low, right, high)
             used = sum(area(intersection(cell, region)) for cell in cells if overlaps(cell, region))
-            density = 100.0 * used / area(region)
+            free = area(region) - sum(area(intersection(box, region)) for box in blocked if overlaps(box, region))
+            density = 100.0 * used / free
             report(f"channel_{name}_{row}_density_pct", f"{density:.1f}",
                    f"{CHANNEL_DENSITY_BAND[0]} to {CHANNEL_DENSITY_BAND[1]}",
                    CHANNEL_DENSITY_BAND[0] <= density <= CHANNEL_DENSITY_BAND[1])
@@ -384,7 +416,7 @@ def scan_sinks(net, seen):
 
 
 def check_chains(block):
-    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster()) and not is_spare(inst)]
     on_chain = set()
     lengths = []
     crossings_without_latch = 0
@@ -441,6 +473,86 @@ def check_chains(block):
     for name in off[:10]:
         print(f"      {name}")
     report("synchronizer_flops_on_chain", len(wrongly_on), 0, not wrongly_on)
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
+def centre(block, inst):
+    box = box_um(block, inst.getBBox())
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(block):
+    groups = {}
+    logic = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() not in LOGIC_TYPES:
+            continue
+        if is_spare(inst):
+            groups.setdefault(inst.getName().rsplit("_", 1)[0], []).append(inst)
+        else:
+            logic.append(inst)
+    report("spare_groups", len(groups), "at least 1", len(groups) > 0)
+    spares = sum(len(cells) for cells in groups.values())
+    share = 100.0 * spares / max(1, spares + len(logic))
+    print(f"      {spares} spare cells beside {len(logic)} logic cells")
+    report("spare_cell_share_pct", f"{share:.2f}", f"{SPARE_SHARE_BAND[0]} to {SPARE_SHARE_BAND[1]}",
+           SPARE_SHARE_BAND[0] <= share <= SPARE_SHARE_BAND[1])
+
+    # spare wiring
+    untied = []
+    driven = []
+    for cells in groups.values():
+        ties = {inst.getName() for inst in cells if inst.getMaster().getType() in TIE_TYPES}
+        for inst in cells:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    drivers = [other.getInst().getName() for other in net.getITerms()
+                               if other.isOutputSignal()] if net else []
+                    if len(drivers) != 1 or drivers[0] not in ties:
+                        untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                elif iterm.isOutputSignal() and inst.getName() not in ties and net is not None \
+                        and (len(net.getITerms()) > 1 or net.getBTerms()):
+                    driven.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report("spare_inputs_not_tied", len(untied), 0, not untied)
+    for item in untied[:10]:
+        print(f"      {item}")
+    report("spare_outputs_connected", len(driven), 0, not driven)
+    for item in driven[:10]:
+        print(f"      {item}")
+
+    # Each logic cell is measured to the nearest group that can stand in for
+    # it: a flop to a group with a spare flop, any other cell to a group
+    # with gates.
+    places = {"gate": [], "flop": []}
+    for cells in groups.values():
+        points = [centre(block, inst) for inst in cells]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        if any(is_flop(inst.getMaster()) for inst in cells):
+            places["flop"].append(middle)
+        if any(not is_flop(inst.getMaster()) and inst.getMaster().getType() not in TIE_TYPES for inst in cells):
+            places["gate"].append(middle)
+    for kind in ("gate", "flop"):
+        cells = [inst for inst in logic if is_flop(inst.getMaster()) == (kind == "flop")]
+        worst = (0.0, None)
+        for inst in cells:
+            x, y = centre(block, inst)
+            distance = min((abs(x - gx) + abs(y - gy) for gx, gy in places[kind]), default=float("inf"))
+            if distance > worst[0]:
+                worst = (distance, inst)
+        where = ""
+        if worst[1] is not None and places[kind]:
+            x, y = centre(block, worst[1])
+            where = f" at {worst[1].getName()} ({x:.1f}, {y:.1f})"
+        print(f"      {len(cells)} {kind} cells, {len(places[kind])} groups with a spare {kind}{where}")
+        report(f"spare_{kind}_distance_um", f"{worst[0]:.1f}", f"at most {SPARE_DISTANCE_UM}",
+               bool(cells) and worst[0] <= SPARE_DISTANCE_UM)
 
 
 def wire_shapes(block, wire):
@@ -528,7 +640,8 @@ def main():
         check_utilization(block, core)
         keepout = check_keepout(block, core, pll[0]) if pll else (0, 0, 0, 0)
         columns, south_top, north_bottom = check_macros(block, core)
-        check_channels(block, columns)
+        check_channels(block, columns, core)
+        check_spares(block)
         check_pins(block, die, keepout, south_top, north_bottom)
         check_chains(block)
 

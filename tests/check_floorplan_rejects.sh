@@ -5,3 +5,51 @@ if openroad -python -exit scripts/check_floorplan.py --settings tests/cases/floo
   exit 1
 fi
 echo "floorplan check rejected the bad input, as it must"
+
+# On copies of the placed layout, the spare distance must fail without the
+# group beside the front end, the spare wiring on an inverter with its output
+# on the tie net, and the lone channel's width once the memories move east.
+# Each item passes on the layout as placed.
+set -u
+def=${1:-${BUILD_DIR:-build}/place/hpf.def}
+work=${2:-${BUILD_DIR:-build}/checks/rejects}
+platform=$FLOW_HOME/platforms/asap7/lef
+if [ ! -s "$def" ]; then
+  echo "no placed layout at $def"
+  exit 1
+fi
+mkdir -p "$work"
+sed -f tests/cases/spare_group_removed.sed "$def" > "$work/spare_group_removed.def"
+sed -f tests/cases/spare_wired.sed "$def" > "$work/spare_wired.def"
+awk -f tests/cases/channel_narrowed.awk "$def" > "$work/channel_narrowed.def"
+
+status=0
+for case in placed spare_group_removed spare_wired channel_narrowed; do
+  layout=$work/$case.def
+  [ "$case" = placed ] && layout=$def
+  openroad -python -exit scripts/check_floorplan.py --design "$layout" \
+    --lef "$platform/asap7_tech_1x_201209.lef" \
+    $(for vt in L R SL; do echo "--lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done) \
+    $(for macro in fakeram_256x64 fakeram_256x128 fakeregfile_32x46; do echo "--lef $platform/$macro.lef"; done) \
+    --lef views/ctrl_pll.lef > "$work/$case.txt" 2>&1
+done
+
+expect() {
+  if grep -q "^$1  $3 " "$work/$2.txt"; then
+    echo "$3 on $2: $1, as it must"
+  else
+    echo "$3 on $2 is not $1, see $work/$2.txt"
+    status=1
+  fi
+}
+expect PASS placed spare_gate_distance_um
+expect PASS placed spare_flop_distance_um
+expect PASS placed spare_inputs_not_tied
+expect PASS placed spare_outputs_connected
+expect PASS placed ct_channel_2_um
+expect FAIL spare_group_removed spare_gate_distance_um
+expect FAIL spare_group_removed spare_flop_distance_um
+expect FAIL spare_wired spare_inputs_not_tied
+expect FAIL spare_wired spare_outputs_connected
+expect FAIL channel_narrowed ct_channel_2_um
+exit $status
