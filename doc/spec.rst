@@ -1177,12 +1177,14 @@ channels and gaps by up to 0.05 um.
      - 112.104 to 128.824
    * - channel of the third column
      -
-     - 128.824 to about 145.8
+     - 128.824 to 145.840
    * - east region
      -
-     - about 145.8 to 170.640
+     - 145.840 to 170.640
 
-The channel widths were chosen from the plan's estimate so that each channel
+The east region is the 24.8 um along the core's east edge, and the channel of
+the third column is the room between that column and the east region. The
+channel widths were chosen from the plan's estimate so that each channel
 stays near 50% density after the hold buffers of its SRAM inputs (five buffers
 of about 0.073 um² on each input). The placed densities are recorded in
 :doc:`verification`, section *Floorplan and scan check*. Each channel between a
@@ -1306,6 +1308,115 @@ bump to pin must be at most 14 mV / 4 mA = 3.5 ohm. The straps are sized for
 analysis of ``VDDA``, whose M8 and M9 resistances are those of the sign-off
 command, because the technology LEF gives those layers no resistance. The
 analog-supply IR report quotes it.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells let a logic fix after tape-out be made in the metal
+layers alone. A group holds twelve LVT cells of 1.283 um² in all, named
+``spare_<region>_<index>_<kind>``.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2a``, ``nand2b``
+     - NAND2x1
+     - 2
+   * - ``nor2a``, ``nor2b``
+     - NOR2x1
+     - 2
+   * - ``inva``, ``invb``
+     - INVx1
+     - 2
+   * - ``buf``
+     - BUFx2
+     - 1
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+   * - ``ao22``
+     - AO22x1 (a two-input mux with one of the inverters)
+     - 1
+   * - ``ao21``
+     - AO21x1
+     - 1
+   * - ``flop``
+     - SDFHx1, the scan flop of the chains
+     - 1
+   * - ``tie``
+     - TIELOx1
+     - 1
+
+Every input of a group is tied low by the group's own tie cell on net
+``spare_<region>_<index>_low``, and every output is left open. The flop's
+clock, data, scan input and scan enable are tied too, so the flop is clocked
+by no tree and lies on no scan chain. The groups are created after global
+placement, once the chains are stitched, and are legalized with the other
+cells. The gates, the tie cells and the tie nets are held against timing
+repair. The flops are left free, because the tree builder stops on a held
+flop.
+
+Each region of the floorplan is tiled on its own: the middle band, the north
+band west of the PLL keep-out, the channel of each facing pair in each macro
+row, and in each macro row the channel of the third column together with the
+east region, below the keep-out. A region is cut into the fewest equal tiles
+whose half width and half height add up to at most 20 um, and a group stands
+at the centre of each tile, so every point of the region lies within a
+Manhattan distance of 20 um of a group. The figure comes from the
+counter-table channel, which holds one column of groups. Four groups to a
+macro row give a pitch of 21 um there and reach 8.5 + 10.5 = 19 um, and the
+other regions are tiled to the same reach. The bands are measured between
+the Bloom stacks, which stand 0.24 um taller than the counter-table banks.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - Region
+     - Size (um), south and north row
+     - Tiles
+     - Groups
+   * - middle band
+     - 169.6 × 35.8
+     - 8 × 2
+     - 16
+   * - north band, west of the keep-out
+     - 129.5 × 32.8
+     - 6 × 2
+     - 12
+   * - Bloom channel, each macro row
+     - 24.1 × 84.3 and 84.5
+     - 1 × 6
+     - 12
+   * - counter-table channel, each macro row
+     - 17.0 × 84.3 and 84.5
+     - 1 × 4
+     - 8
+   * - third channel and east region, each macro row
+     - 41.8 × 84.3 and 83.2
+     - 2 × 5
+     - 20
+   * - total
+     -
+     -
+     - 68
+
+The 68 groups hold 816 cells and 87 um². Beside the 48,500 cells of the
+routed block they are 1.7% of all cells, and over the 40,242 um² core they add
+0.2 points of utilization, which takes the routed block from 54.8% to about
+55.0%.
+
+The floorplan check holds the layout to these rules:
+
+* every logic cell lies within a Manhattan distance of 22 um, from its centre,
+  of the centre of a group that holds what its fix needs, a spare flop for a
+  flop and gates for any other cell (the 2 um over the tiling allow for the
+  group's own width and its legalization),
+* the spares are 1 to 2% of the logic cells, spares included,
+* every spare input is driven by its group's tie cell, and no spare output is
+  connected.
 
 Size
 ----
