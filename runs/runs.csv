@@ -16,3 +16,5 @@ shift_test_clock,2026-12-25,7676176,sign-off (slack clocks),93.3,0.0,6.7,0,,,402
 release,2026-12-25,7676176,sign-off from a clean checkout (SIGNOFF PASS),93.3,0.0,6.7,0,0,48524,40242,runs/signoff_release.rst
 clock_skew,2026-12-25,7676176,clock check on the release layout (func SS TT FF and shift SS FF),,,6.7,,,,,runs/clock_skew.rst
 handoff_constraints,2026-12-25,c9c4182,hand-off views against the final timing (func and shift at SS TT FF),100.1,0.0,0.4,,,,,runs/handoff_constraints.rst
+spare_base,2026-12-25,f8140db,sign-off (timing) without spares,104.4,0.0,-0.2,0,0,48579,40242,runs/spare_cells.rst
+spare_cells,2026-12-25,7a9d9b3,sign-off (structure timing equiv rtl layout) with spare groups,106.2,0.0,3.0,0,0,49002,40242,runs/spare_cells.rst
