@@ -29,4 +29,7 @@ set_load 5 [all_outputs]
 
 # pll lock
 # LOCK is asynchronous to every clock and only enters the reset and lock synchronizers, so one core period bounds it.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+# The pll view launches it from REFCLK to give it a drive, so the bound starts at ref_clk and passes the pin.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -through [get_pins u_pll/LOCK]
+# no hold or removal check applies to a signal that is synchronized
+set_false_path -hold -from [get_clocks ref_clk] -through [get_pins u_pll/LOCK]

@@ -1186,7 +1186,13 @@ The east region is the 24.8 um along the core's east edge, and the channel of
 the third column is the room between that column and the east region. The
 channel widths were chosen from the plan's estimate so that each channel
 stays near 50% density after the hold buffers of its SRAM inputs (five buffers
-of about 0.073 um² on each input). The placed densities are recorded in
+of about 0.073 um² on each input). The floorplan check holds every pair
+channel to 25 to 60% in each macro row. The channel of the third column has
+the width of a pair channel but holds two bank units, one in each row, where a
+pair channel holds four, so its lower bound is half as high (12.5%). Its north
+half came to 22.5% on the routed layout with spare cells, so about a third of
+its width is more than its logic needs. The outline is fixed, so the room is
+left to the spare cells and the hold buffers. The placed densities are recorded in
 :doc:`verification`, section *Floorplan and scan check*. Each channel between a
 pair of columns has a soft placement blockage 3 um deep at each end toward a
 band, so the routes that fan out of a band into the channel find free tracks.

@@ -24,6 +24,9 @@ UTILIZATION_BAND = (47.0, 57.0)
 # placed channel density: the plan aims at 50% once the SRAM hold buffers
 # are in, which come with the clock tree, so placement may sit lower
 CHANNEL_DENSITY_BAND = (25.0, 60.0)
+# the lone column's channel has the width of a pair's but half its bank units,
+# so its lower bound is half a pair's
+LONE_CHANNEL_DENSITY_BAND = (12.5, 60.0)
 
 PLL_MASTER = "ctrl_pll"
 PLL_KEEPOUT_UM = 5.0
@@ -279,18 +282,18 @@ def check_channels(block, columns, core):
     for index in range(0, len(columns) - 1, 2):
         name = "bloom" if index == 0 else f"ct_{index // 2}"
         spans.append((name, columns[index][0][1][2], columns[index + 1][0][1][0]))
+    spans = [span + (CHANNEL_DENSITY_BAND,) for span in spans]
     lone = lone_channel(columns, core)
     if lone:
-        spans.append((lone[0].replace("_channel", ""), lone[1], lone[2]))
-    for name, left, right in spans:
+        spans.append((lone[0].replace("_channel", ""), lone[1], lone[2], LONE_CHANNEL_DENSITY_BAND))
+    for name, left, right, band in spans:
         for row, (low, high) in zip(("south", "north"), macro_rows(columns)):
             region = (left, low, right, high)
             used = sum(area(intersection(cell, region)) for cell in cells if overlaps(cell, region))
             free = area(region) - sum(area(intersection(box, region)) for box in blocked if overlaps(box, region))
             density = 100.0 * used / free
             report(f"channel_{name}_{row}_density_pct", f"{density:.1f}",
-                   f"{CHANNEL_DENSITY_BAND[0]} to {CHANNEL_DENSITY_BAND[1]}",
-                   CHANNEL_DENSITY_BAND[0] <= density <= CHANNEL_DENSITY_BAND[1])
+                   f"{band[0]} to {band[1]}", band[0] <= density <= band[1])
 
 
 def pin_boxes(block, bterm):
