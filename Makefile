@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test ci-flow cts grt route gds clocks picture views
+.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test ci-flow cts grt route gds clocks picture views models
 
 all: equivalence timing early check-placed check-floorplan
 
@@ -53,6 +53,35 @@ gds: $(FINAL_GDS)
 
 # abstract, timing models, netlist, layout, parasitics and constraints in build/views
 views: $(VIEWS)
+
+# timing models of the block
+# One session for each mode and corner measures the arcs of every port on the final layout,
+# and the writer takes the scan ports from shift mode and all others from functional mode.
+MODEL_DIR := $(BUILD_DIR)/models
+MODEL_SHIFT_PORTS := scan_in scan_out
+MODEL_INPUTS := scripts/block_timing.tcl constraints/hpf_func.sdc constraints/hpf_shift.sdc \
+                constraints/hpf_common.sdc views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib
+KIT_DRIVER_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(KIT_CORNER_$(1))_nldm_220122.lib.gz
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+model_ports = $(if $(filter shift,$(call model_mode,$(1))),BLOCK_PORTS='$(addsuffix *,$(MODEL_SHIFT_PORTS))')
+
+$(MODEL_DIR)/%.arcs: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scripts/block_model.tcl $(MODEL_INPUTS)
+	mkdir -p $(@D)
+	BLOCK_MODE=$(call model_mode,$*) BLOCK_CORNER=$(KIT_CORNER_$(call model_corner,$*)) $(call model_ports,$*) \
+	  BLOCK_DEF=$(FINAL_DEF) BLOCK_SPEF=$(VIEWS_DIR)/hpf.spef BLOCK_OUT=$@.new \
+	  openroad -no_init -threads $(THREADS) -exit scripts/block_model.tcl > $(MODEL_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(MODEL_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_DIR)/hpf_%.lib: $(MODEL_DIR)/func_%.arcs $(MODEL_DIR)/shift_%.arcs scripts/write_block_model.py
+	mkdir -p $(@D)
+	python3 scripts/write_block_model.py --func $< --shift $(word 2,$^) --shift-ports '$(MODEL_SHIFT_PORTS)' \
+	  --kit-lib $(call KIT_DRIVER_LIB,$*) --output $@
+
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,ss tt ff,$(MODEL_DIR)/$(mode)_$(corner).arcs))
+
+models: $(foreach corner,ss tt ff,$(VIEWS_DIR)/hpf_$(corner).lib)
 
 # insertion and skew at SS and FF, on the tree or a later database (CLOCK_DB=...)
 clocks: clock-report

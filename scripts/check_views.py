@@ -10,10 +10,12 @@ blockages (the PLL keep-out), an obstruction that covers the blockage.
 
 Each Liberty is loaded in OpenSTA. Every port of the netlist must be a pin of
 the cell. An input must be constrained (setup or hold) or start an arc, and an
-output must end an arc. The ports named by --untimed are exempt, since the mode
-of the model holds them constant or leaves them unclocked. With a slow (ss) and
-a fast (ff) model, every clock-to-output arc of the fast one must be faster
-than the same arc of the slow one.
+output must end an arc. The ports named by --untimed are exempt, since the modes
+of the model hold them constant or leave them unclocked, and so are inputs that
+drive nothing in the netlist. The forwarded clock (--forwarded) ends no arc and
+must instead state its latency from the PLL output and the offset of the port
+registers. With a slow (ss) and a fast (ff) model, every clock-to-output arc of
+the fast one must be faster than the same arc of the slow one.
 """
 
 import argparse
@@ -87,6 +89,17 @@ def netlist_ports(path):
     return ports
 
 
+def unconnected_inputs(path, ports):
+    """Inputs that no instance pin of the netlist connects to."""
+    text = open(path).read()
+    body = text[text.find(";", text.find("module")):]
+    connected = set()
+    for expression in re.findall(r"\.\w+\s*\(([^()]*)\)", body):
+        for name in re.findall(r"\\?[\w$.]+(?:\s*\[\d+\])?", expression):
+            connected.add(re.sub(r"\s+", "", name))
+    return {port for port, direction in ports.items() if direction == "input" and port not in connected}
+
+
 def routing_blockages(path):
     blockages = []
     inside = False
@@ -135,7 +148,7 @@ def check_lef(args, ports):
     return failures
 
 
-def check_liberty(name, path, ports, untimed):
+def check_liberty(name, path, ports, untimed, unconnected, forwarded):
     failures = []
     lines = run_tool(["sta", "-no_init", "-exit"], LIBERTY_SCRIPT.format(lib=path))
     pins = {line.split()[1] for line in lines if line.startswith("pin ")}
@@ -149,7 +162,7 @@ def check_liberty(name, path, ports, untimed):
     arc_ends = {to for source, to, role in arcs if source != to}
     bare = []
     for port, direction in sorted(ports.items()):
-        if re.sub(r"\[\d+\]$", "", port) in untimed or port in untimed:
+        if re.sub(r"\[\d+\]$", "", port) in untimed or port in untimed or port in unconnected or port == forwarded:
             continue
         if direction == "input" and port not in constrained and port not in arc_starts:
             bare.append(port)
@@ -158,22 +171,45 @@ def check_liberty(name, path, ports, untimed):
     if bare:
         groups = sorted({re.sub(r"\[\d+\]$", "", port) for port in bare})
         failures.append(f"{name}: {len(bare)} ports have no arc or check: {' '.join(groups)}")
-    print(f"{name}: {len(pins)} pins, {len(arcs)} arc sets, {len(ports) - len(bare)} of {len(ports)} ports timed")
+
+    attributes = forwarded_attributes(path, forwarded)
+    for attribute in ("latency_from_pll_max", "latency_from_pll_min", "port_register_offset"):
+        if attribute not in attributes:
+            failures.append(f"{name}: {forwarded} states no {attribute}")
+    timed = sum(1 for port, direction in ports.items()
+                if (port in constrained or port in arc_starts if direction == "input" else port in arc_ends))
+    print(f"{name}: {len(pins)} pins, {len(arcs)} arc sets, {timed} of {len(ports)} ports timed, "
+          f"{len(unconnected)} unconnected inputs, {forwarded} "
+          + " ".join(f"{key} {value}" for key, value in sorted(attributes.items())))
     return failures
+
+
+def forwarded_attributes(path, forwarded):
+    """The latency attributes in the pin group of the forwarded clock."""
+    text = open(path).read()
+    start = re.search(rf'pin\s*\(\s*"?{re.escape(forwarded)}"?\s*\)\s*\{{', text)
+    if not start:
+        return {}
+    depth, end = 1, start.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    return dict(re.findall(r"\b(latency_from_pll_\w+|port_register_\w+)\s*:\s*([-\d.]+)", text[start.end():end]))
 
 
 def clock_to_output(path):
     """Largest table value of each clock-to-output arc, by output pin and clock."""
     delays = {}
     pin = None
-    for block in re.split(r"\n\s*(?=pin\(|timing\(\))", open(path).read()):
-        match = re.match(r'pin\("([^"]+)"\)', block)
+    for block in re.split(r"\n\s*(?=pin\s*\(|timing\s*\(\s*\))", open(path).read()):
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', block)
         if match:
             pin = match.group(1)
             continue
-        if pin and block.startswith("timing()") and re.search(r"timing_type : (rising|falling)_edge", block):
+        if pin and re.match(r"timing\s*\(\s*\)", block) and re.search(r"timing_type : (rising|falling)_edge", block):
             related = re.search(r'related_pin : "([^"]+)"', block).group(1)
-            values = [float(value) for table in re.findall(r"cell_(?:rise|fall)\(\w+\) \{\s*values\(([^)]*)\)", block)
+            values = [float(value)
+                      for table in re.findall(r"cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(([^)]*)\)", block)
                       for value in re.findall(r"-?\d+(?:\.\d+)?", table)]
             if values:
                 delays[(pin, related)] = max(delays.get((pin, related), 0.0), max(values))
@@ -187,17 +223,19 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
-    parser.add_argument("--untimed", default="ref_clk test_clk test_mode")
+    parser.add_argument("--untimed", default="ref_clk test_clk test_mode scan_en")
+    parser.add_argument("--forwarded", default="core_clk_out")
     args = parser.parse_args()
 
     ports = netlist_ports(args.netlist)
     if not ports:
         sys.exit(f"{args.netlist}: no ports read")
     untimed = set(args.untimed.split())
+    unconnected = unconnected_inputs(args.netlist, ports)
     failures = check_lef(args, ports)
     models = dict(item.split("=", 1) for item in args.liberty)
     for name, path in models.items():
-        failures += check_liberty(name, path, ports, untimed)
+        failures += check_liberty(name, path, ports, untimed, unconnected, args.forwarded)
 
     if "ss" in models and "ff" in models:
         slow = clock_to_output(models["ss"])

@@ -1,0 +1,58 @@
+set mode $::env(BLOCK_MODE)
+source scripts/block_timing.tcl
+
+# constraints of the mode, as at sign-off
+set ::clock_tree_built 1
+source constraints/hpf_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# An ICG whose SE is held at 1 passes no rising edge in the timer, which would leave the
+# registers behind the clock gates unclocked in shift. scan_en selects data, never a clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+read_parasitics
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# the constraints as read, with every port budget and the register it counts from
+write_sdc -no_timestamp -digits 4 $::env(BLOCK_SDC)
+
+set out [open $::env(BLOCK_OUT) w]
+puts $out "corner $corner"
+puts $out "mode $mode"
+
+# forwarded clock
+set forwarded [sta::get_port_pin [get_ports core_clk_out]]
+puts $out "figure core_clk_out_latency_max [get_property $forwarded arrival_max_rise]"
+puts $out "figure core_clk_out_latency_min [get_property $forwarded arrival_min_rise]"
+
+# registers that the port budgets count from
+set file [open $::env(BLOCK_SDC)]
+set written [read $file]
+close $file
+set references {}
+foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+  dict set references $name 1
+}
+foreach name [dict keys $references] {
+  set pin [get_pins $name]
+  puts $out "reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+
+# worst slack and capacitance of every port
+source scripts/port_slacks.tcl
+set ports [get_ports -filter "direction == input || direction == output" *]
+if {[info exists ::env(BLOCK_PORTS)]} {
+  set ports [get_ports $::env(BLOCK_PORTS)]
+}
+write_port_slacks $out $ports
+set scene [sta::cmd_scene]
+foreach port $ports {
+  set net [[[sta::get_port_pin $port] term] net]
+  if {[get_property $port direction] eq "input" && $net ne "NULL"} {
+    set capacitance [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}]
+    puts $out [format "capacitance %s %.4f" [get_name $port] [sta::capacitance_sta_ui $capacitance]]
+  }
+}
+close $out
