@@ -275,18 +275,14 @@ clock-report: $(CLOCK_DB) flow/report_clocks.tcl
 	cat $(CLOCK_DIR)/slow.txt $(CLOCK_DIR)/fast.txt
 
 # hand-off views of the routed block
-# Each corner's timing model is written in a session of its own, because with several corners
-# loaded the fast model gets the slow clock-to-output delays. The session reads the final SDC
-# without its set_driving_cell lines, which name the slow library and would add the board's
-# driver to every arc. The pll derates name each corner's library, so they are widened to any.
+# The abstract comes from the stock flow's abstract step in a session of the slow corner. The
+# session reads the final SDC without its set_driving_cell lines, which name the slow library.
+# The pll derates name each corner's library, so they are widened to any. The step's own timing
+# model is not used: it relates ports to clock inputs only and leaves every core_clk port
+# untimed, so the Makefile writes the models from the block's timing reports instead.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_WORK := $(ORFS_WORK)/results/asap7/hpf
 VIEW_CORNER_ss := slow
-VIEW_CORNER_ff := fast
-VIEW_CORNER_tt := typical
-
-# The stock flow has no typical corner, so its list is given here and expanded by the stock make.
-VIEW_TYPICAL_LIBS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(CURDIR)/views/ctrl_pll_tt.lib'
 
 KIT_CORNER_ss := SS
 KIT_CORNER_tt := TT
@@ -302,24 +298,14 @@ $(VIEW_WORK)/views_%/hpf.lef: $(FINAL_GDS)
 	ln -s $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(@D)/
 	sed -e '/^set_driving_cell /d' -e 's|{ctrl_pll_[a-z]*/ctrl_pll}|{*/ctrl_pll}|' \
 	  $(ORFS_RESULTS)/6_final.sdc > $(@D)/6_final.sdc
-	$(ORFS) do-generate_abstract FLOW_VARIANT=views_$* CORNERS=$(VIEW_CORNER_$*) $(VIEW_TYPICAL_LIBS) \
+	$(ORFS) do-generate_abstract FLOW_VARIANT=views_$* CORNERS=$(VIEW_CORNER_$*) \
 	  > $(VIEWS_DIR)/abstract_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract_$*.log; exit 1; }
-	test -s $@ && test -s $(@D)/hpf_$(VIEW_CORNER_$*).lib \
-	  || { echo "views: the $* session wrote no abstract or timing model, see $(VIEWS_DIR)/abstract_$*.log"; exit 1; }
+	test -s $@ || { echo "views: the $* session wrote no abstract, see $(VIEWS_DIR)/abstract_$*.log"; exit 1; }
 
-.SECONDARY: $(foreach corner,ss ff tt,$(VIEW_WORK)/views_$(corner)/hpf.lef)
+.SECONDARY: $(VIEW_WORK)/views_ss/hpf.lef
 
 $(VIEWS_DIR)/hpf.lef: $(VIEW_WORK)/views_ss/hpf.lef
 	cp $< $@
-
-# core_clk starts at u_pll/CLKOUT inside the block, and the model is written against clock
-# inputs only, so its ports come out untimed. The model is kept back until they are referred
-# to core_clk_out.
-$(VIEWS_DIR)/hpf_%.lib: $(VIEW_WORK)/views_%/hpf.lef
-	grep -q 'related_pin : "core_clk_out"' $(<D)/hpf_$(VIEW_CORNER_$*).lib \
-	  || { echo "views: $(<D)/hpf_$(VIEW_CORNER_$*).lib times no core_clk port, because the timing" \
-	         "model cannot refer ports to the core_clk_out output"; exit 1; }
-	cp $(<D)/hpf_$(VIEW_CORNER_$*).lib $@
 
 $(VIEWS_DIR)/hpf.v: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
