@@ -18,3 +18,6 @@ clock_skew,2026-12-25,7676176,clock check on the release layout (func SS TT FF a
 handoff_constraints,2026-12-25,c9c4182,hand-off views against the final timing (func and shift at SS TT FF),100.1,0.0,0.4,,,,,runs/handoff_constraints.rst
 spare_base,2026-12-25,f8140db,sign-off (timing) without spares,104.4,0.0,-0.2,0,0,48579,40242,runs/spare_cells.rst
 spare_cells,2026-12-25,7a9d9b3,sign-off (structure timing equiv rtl layout) with spare groups,106.2,0.0,3.0,0,0,49002,40242,runs/spare_cells.rst
+eco_f8140db,2026-12-25,f8140db,post-route repair added to the layout of f8140db (sign-off slack clocks routing),104.4,0.0,4.7,,,,40242,runs/eco_hold_case.rst
+eco_clean,2026-12-25,b7707b9,post-route repair with no violation (sign-off slack clocks routing),106.2,0.0,3.0,,,,40242,runs/eco_hold_case.rst
+eco_hold_case,2026-12-25,b7707b9,post-route repair on 23 ps of hold uncertainty (stage timing),97.8,0.0,4.2,,0,,40242,runs/eco_hold_case.rst
