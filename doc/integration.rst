@@ -22,8 +22,8 @@ Views
      - the block's abstract: outline, pins, and obstructions on M1 to M9 over
        the whole area apart from the pins
    * - Liberty
-     - timing of the block at SS and FF, with the ``core_clk`` ports referred to
-       the ``core_clk_out`` pin
+     - timing of the block at SS, TT and FF, with the ``core_clk`` ports referred
+       to the ``core_clk_out`` pin
    * - netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
@@ -67,7 +67,8 @@ are committed under ``views/``.
      - the drop analysis of the sign-off run that ``SIGNOFF_DIR`` names
        (``build/signoff/hpf`` unless given), with the run's folder and commit
    * - ``hpf_ss.lib``, ``hpf_tt.lib``, ``hpf_ff.lib``
-     - not delivered yet
+     - the block's timing sessions on the final layout and ``hpf.spef``, one
+       for each mode and corner (see `Timing models`_)
 
 The project's constraints count the port budgets from the mean clock arrival
 of the routed tree, which a script of the sign-off installation measures. The
@@ -87,12 +88,129 @@ The analog-supply report fails, and ``make views`` with it, when the sign-off
 run has no drop analysis. ``make analog-ir`` writes the same report as
 :doc:`analog_supply_ir`.
 
-The block's timing models for the slow, typical and fast corners are not
-delivered yet: ``core_clk`` starts at the PLL output inside the block, and the
-timing model that the layout tool writes relates ports only to clock input
-ports, so it times none of the ports on ``core_clk`` (1,193 of 1,310). The rule
-refuses such models rather than hand over untimed ports. The outline is fixed
-since RTL freeze.
+The outline is fixed since RTL freeze.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds one cell, ``hpf``, timed on the final layout with the kit's
+Liberty of its corner and the derates of the block's constraints. The arcs
+carry no clock uncertainty, and the chip must not derate them again. Every
+input has the capacitance of its routed net, pins and wire together. The arcs
+are tables over the transition at the pin and the load on the output.
+
+The chip creates its core clock on the instance's ``core_clk_out`` pin, with a
+period of 1,000 ps, and propagates it from there. ``ring_clk`` and
+``test_clk`` enter at their own pins. The chip applies its own uncertainty,
+where the block uses 30 ps for setup and 8 ps for hold. Every arc of a
+``core_clk`` port counts from the ``core_clk_out`` pin.
+
+.. list-table:: Ports of the timing models
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Related pin
+     - Arcs
+   * - ``snoop_valid``, ``snoop_addr``, ``snoop_opcode``, ``promo_ready``,
+       ``rbus_in_*``
+     - ``core_clk_out``
+     - setup and hold
+   * - ``snoop_ready``, ``promo_valid``, ``promo_page``, ``promo_count``,
+       ``rbus_out_*``
+     - ``core_clk_out``
+     - clock to output, late and early
+   * - ``ring_in_*``, ``ring_node_id``
+     - ``ring_clk``
+     - setup and hold
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - clock to output, late and early
+   * - ``core_rst_n``
+     - ``core_clk_out``
+     - recovery, without the tree's insertion
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - recovery, without the tree's insertion
+   * - ``scan_in``
+     - ``test_clk``
+     - setup in scan shift, without the tree's insertion
+   * - ``scan_out``
+     - ``test_clk``
+     - clock to output in scan shift, late only, without the tree's insertion
+   * - ``ring_clk``, ``test_clk``
+     -
+     - clock pins, with the earliest and latest insertion of their tree
+   * - ``ref_clk``, ``test_mode``, ``scan_en``, ``snoop_addr[11:0]``
+     -
+     - none
+
+Each clock-to-output arc comes in two timing groups. The plain group holds the
+late delays, and the group with an ``sdf_cond`` the early ones, so a timer
+takes the first for setup and the second for hold. OpenSTA warns once for each
+arc from ``core_clk_out`` that the timing group is from an output port, and
+times it all the same.
+
+The neighbours' port registers are clocked ``port_register_offset`` after the
+``core_clk_out`` pin, as `Controller clock`_ requires. Their budgets in
+:doc:`spec`, *Timing budgets*, count from that instant, so a chip that times
+the block against the budgets rather than against the neighbours' own
+registers moves each input delay later and each output delay earlier by the
+offset. The ring budgets count from the block's ring registers in the same way,
+``port_register_latency`` after the ``ring_clk`` pin.
+
+.. list-table:: Attributes of the timing models
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Attribute
+     - Pin
+     - Value
+   * - ``latency_from_pll_max``, ``latency_from_pll_min``
+     - ``core_clk_out``
+     - late and early arrival at the pin after ``u_pll/CLKOUT``, with 5 fF on
+       the pin
+   * - ``port_register_latency``
+     - ``core_clk_out``
+     - L\ :sub:`reg`, the mean arrival after ``u_pll/CLKOUT`` at the register
+       that the port budgets count from
+   * - ``port_register_offset``
+     - ``core_clk_out``
+     - L\ :sub:`reg` less the mean of the two latencies of the pin, the
+       insertion that the controller's tree must match
+   * - ``port_register_latency``
+     - ``ring_clk``, ``test_clk``
+     - mean arrival after the pin at the register that the port budgets count
+       from
+
+On the layout of the run record *Block timing models*, ``core_clk_out`` follows
+``u_pll/CLKOUT`` by 47.7 ps (late) and 42.3 ps (early) at SS, 35.2 and 31.2 ps
+at TT, and 28.0 and 24.9 ps at FF. The offsets are 212.2, 159.8 and 130.9 ps.
+The models of every later layout state their own figures.
+
+The block's constraints bound ``core_rst_n``, ``ring_rst_n``, ``scan_in`` and
+``scan_out`` by 1 ns with clock latency ignored and check no hold on them, so
+their arcs hold the path and the register's check, or its clock to output,
+without the tree's insertion. The chip must bound these ports the same way.
+Timed against their clock instead, the inputs come out pessimistic and
+``scan_out`` optimistic by up to the latest insertion of the ``test_clk`` tree.
+
+Not in the models:
+
+* the 1 ns bounds that scan shift keeps on the functional ports, and any timing
+  of ``test_mode`` and ``scan_en``, which both modes hold constant,
+* the PLL's minimum period and pulse widths on ``REFCLK``, which the chip must
+  meet at ``ref_clk`` as `Controller clock`_ states,
+* the resistance of the port nets, because each input's whole capacitance is
+  placed at its pin. On the longest nets (``rbus_in_*``, up to 21 fF) the model
+  reads setup up to 11 ps pessimistic and hold up to 10 ps optimistic at SS
+  with the board's driver of `Pins`_, and 7 and 6 ps at FF,
+* a load on ``core_clk_out`` other than 5 fF, which moves the pin's latency and
+  the offset with it.
+
+``make check-model`` times each model in a wrapper netlist against the flat
+timing of the final layout in both modes, within the tolerance of :doc:`spec`,
+*Timing models*.
 
 Placement and supplies
 ----------------------
@@ -161,7 +279,8 @@ those registers and L\ :sub:`out` the latency of ``core_clk_out``, both from
 registers*). The insertion of the controller's tree, from the ``core_clk_out``
 pin to its port registers, must equal that offset within ±30 ps at every
 corner. The block's limits on both latencies are in :doc:`spec`, *Core clock
-tree*, and the routed figures for each corner come with the Liberty view.
+tree*, and the Liberty view of each corner states the routed figures (see
+`Timing models`_).
 Without this match the port budgets do not hold.
 
 ``ref_clk`` is the PLL's reference. It must run whenever the block is

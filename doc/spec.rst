@@ -1018,6 +1018,49 @@ The stage's extraction and that of sign-off differ by a few picoseconds of hold
 in either direction, which the hold target covers for the repaired endpoints
 only. TT is left to sign-off.
 
+Timing models
+~~~~~~~~~~~~~
+
+The block's Liberty models are measured on the final layout, in one timing
+session for each mode and corner with the kit's Liberty of the corner, the
+mode's constraints with the tree built and the extracted parasitics. Every port
+gets zero input or output delay at its own clock, no uncertainty and no driver.
+At each point of the tables below, an input's setup is its late data delay to
+the register plus the register's setup less the early capture insertion, its
+hold the late capture insertion plus the hold less the early data delay, and an
+output's delay the launch insertion, clock to output and data delay, late and
+early. The arcs of ``core_clk`` ports then count from the ``core_clk_out`` pin,
+whose latency from ``u_pll/CLKOUT`` is taken as the mean of its late and early
+arrival. Ports that the constraints bound with clock latency ignored keep arcs
+without insertion. The scan ports come from the shift session and all others
+from the functional one.
+
+.. list-table:: Table indices of the timing models
+   :header-rows: 1
+
+   * - Variable
+     - Points
+   * - transition at an input
+     - 5, 20 and 80 ps
+   * - transition at ``ring_clk`` or ``test_clk``
+     - 5, 20 and 80 ps
+   * - load on an output
+     - 1, 5 and 20 fF
+
+Each model is checked in a wrapper netlist with one instance, the core clock on
+the instance's ``core_clk_out`` pin and the other clocks on the wrapper's ports.
+The wrapper takes the mode's constraints as timed on the final layout, with the
+same uncertainty, driver, loads and exceptions, and each port delay is moved
+from its reference register to the wrapper's clock: by the register's late
+arrival for maximum delays and its early arrival for minimum delays, less the
+mean latency of ``core_clk_out`` for the core clock. Every port's worst setup
+and hold slack, for each edge, must then lie within 3 ps plus 0.6 ps for each
+fF of the input's net capacitance of the flat timing, and a check present in
+one must be present in the other. The part per fF covers the port nets, which
+the model lumps at the pin where the flat timing sees their resistance as well.
+On the routed layout the difference reached 10.8 ps on a net of 20.9 fF at SS,
+against 1.6 ps on nets below 2 fF.
+
 Memories
 --------
 
