@@ -97,6 +97,7 @@ own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-mode
 	tests/check_clocks_rejects.sh $(SIGNOFF_DIR) $(CHECKS_DIR)/rejects
 	tests/analog_supply_ir_rejects.sh $(CHECKS_DIR)/rejects
 	tests/check_routed_rejects.sh
+	tests/eco_rejects.sh $(BUILD_DIR)
 
 # the whole sign-off from a clean build, then the project's own checks
 .PHONY: signoff
