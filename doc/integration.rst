@@ -305,8 +305,16 @@ from one source. Each must stay low for the minimum length given in
 domain also stays in reset while the PLL is not locked, so after power-up the
 block waits for the lock on its own. ``snoop_ready`` rises once the block has
 cleared its counter table and loaded its configuration. The load needs
-``ring_clk`` running, but not the ring domain out of reset, so a ring reset that
-outlasts a core reset leaves the block ready with sampling off.
+``ring_clk`` edges during the core reset, but not the ring domain out of reset,
+so a ring reset that outlasts a core reset leaves the block ready with sampling
+off.
+
+``ring_clk`` may be stopped and restarted, glitch-free, in functional use. The
+chip's clock control must never let a core reset, or a loss of the PLL's lock,
+begin and end within one stop. ``ring_clk`` must give at least three rising
+edges between the assertion of the core reset and its release, or the
+statistics read over the ring cannot be trusted until the next core reset with
+``ring_clk`` running (see :doc:`spec`, *Resets while ring_clk is stopped*).
 
 A core reset alone discards the requests and promotions in flight, clears the
 statistics and keeps the ring registers. A ring reset alone returns the ring

@@ -33,8 +33,10 @@ Ports
      - core_clk
      - west
      - low from the asserting edge of a core reset until the initial pass and
-       the first configuration load after the release have ended, which needs
-       ``ring_clk`` running but not the ring domain out of reset
+       the first configuration load after the release have ended. The load
+       needs ``req`` high, which the ring raises during a core reset with
+       ``ring_clk`` running, but not the ring domain out of reset (see
+       :doc:`spec`, *Both resets*)
      - the filter takes a request at an edge where both are high
    * - ``snoop_addr``
      - in
@@ -178,7 +180,9 @@ Ports
      - 1
      -
      - south
-     - runs during a ring reset
+     - may stop in functional mode, but must give at least three rising edges
+       within every core reset (see :doc:`spec`, *Resets while ring_clk is
+       stopped*)
      - register ring clock, asynchronous to ``core_clk`` (see :doc:`spec`,
        *Clocking*)
    * - ``ring_rst_n``
@@ -528,3 +532,18 @@ Where requests meet
      - ``core_clk`` and ``core_clk_out`` stop at once, and the core domain
        stops with its state. It goes through a core reset when ``EN`` is set
        again.
+   * - ``ring_clk`` stopped in any phase of a handshake
+     - The ring domain holds its state and outputs. The core finishes its half
+       of the handshake and keeps running on its configuration copy. After the
+       restart the transfer completes once, and the bounds of :doc:`spec`,
+       *Configuration crossing*, count running cycles only.
+   * - A ring reset while ``ring_clk`` is stopped
+     - No output moves until the restart. The reset asserts at the second edge
+       after it and is released at the fourth, and the flit sampled at the
+       first edge is still handled.
+   * - A core reset, or a loss of ``LOCK``, that begins and ends within one
+       stop of ``ring_clk``
+     - Not allowed, and a limit of the design. The first statistics copy after
+       the restart can be torn, and two handshakes can stay in flight until a
+       core reset with ``ring_clk`` running. Statistics cannot be trusted until
+       then (see :doc:`spec`, *Resets while ring_clk is stopped*).

@@ -431,7 +431,7 @@ reset values of the ring registers reach the core by the next copies. A
 handshake starts every six ``ring_clk`` cycles (30 ns).
 
 A register written during a handshake is taken by the next one. The bounds that
-verification checks are:
+verification checks count only the cycles in which ``ring_clk`` runs:
 
 * a configuration write is in use in the core domain at most 10 ``ring_clk``
   cycles after the edge at which its write response leaves the node,
@@ -445,11 +445,24 @@ on, except ``THRESHOLD``, which reaches the counter-table banks two edges later
 (see `Promotion`_). An operation uses either the old or the new value of a
 field, never a mix of the two.
 
+``ring_clk`` may stop and restart in functional mode while ``core_clk`` runs, at
+either level and in any phase of either handshake. It must stop and restart
+without glitches, and no high or low phase may be shorter than 2.5 ns. While it
+is stopped the ring domain holds its state and its outputs, and the core keeps
+running on the configuration copy that it holds. The core finishes its own half
+of the handshake in flight and then waits. It loads the copy and raises ``ack``
+if ``req`` is high, or drops ``ack`` if ``req`` is low. After the restart that
+transfer completes exactly once, and handshakes again start every six cycles.
+The clock gates of the ring side are enabled from ring flops only, and the ring
+clock mux switches only with ``test_mode``, so a stop at either level passes no
+partial pulse.
+
 A core reset holds ``ack`` low, so the handshake stops with ``req`` high until
 the core domain is out of reset. Meanwhile reads return the last snapshot taken
 before the reset, and writes are taken by the first handshake after the release,
 within the bound counted from the release edge. Counts taken after the reset
-reach the ring within about 16 ns of the release edge.
+reach the ring within about 16 ns of the release edge. A core reset needs
+``ring_clk`` edges inside it (see `Resets while ring_clk is stopped`_).
 
 Epochs
 ------
@@ -638,6 +651,8 @@ stage, the issue queue and the core side of the configuration handshake,
 whatever their state. A shorter pulse that meets the minimum asynchronous pulse
 width of the flops also resets the domain, because the first two flops hold the
 assertion until the release has passed through them, but it is not guaranteed.
+A ring reset applied while ``ring_clk`` is stopped is the exception described
+in `Resets while ring_clk is stopped`_.
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -669,8 +684,52 @@ Both resets
 Each reset acts as if alone, whatever the order and overlap of the two. The
 handshake runs through a ring reset, so after a core reset ``snoop_ready`` can
 rise while the ring domain is still in reset, with the reset values of the ring
-registers in the core's copy (sampling off). It needs ``ring_clk`` to run,
-because the first configuration load after the release needs a handshake.
+registers in the core's copy (sampling off).
+
+The first configuration load after a core reset needs ``req`` high. ``ack``
+falls one core cycle after the asserting edge, and the ring raises ``req`` at
+the third ``ring_clk`` edge after that at the latest and holds it while the core
+domain is in reset. After a core reset of the minimum length with ``ring_clk``
+running, the core therefore loads the copy that the ring took during the reset
+at its first working edge, whether or not ``ring_clk`` still runs, and
+``snoop_ready`` follows the initial pass. If ``req`` is still low at the
+release, the load waits for ``ring_clk``.
+
+Resets while ring_clk is stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset may be applied while ``ring_clk`` is stopped, with any pulse that
+meets the minimum asynchronous pulse width of the flops. The first two flops of
+the synchronizer hold it. The ring domain's reset asserts at the second edge
+after the restart and is released at the fourth, or at the fourth edge after
+``ring_rst_n`` rises if that comes later. The ring outputs do not move while the
+clock is stopped. After the restart the flit sampled at the first edge is
+handled, ``ring_out_valid`` is low from the second edge through the fourth, and
+the flit sampled at the fifth edge is handled. The ring registers take their
+reset values, which reach the core within the bound of `Configuration
+crossing`_ counted from the release edge. The crossing and its statistics copy
+have no reset and are not affected.
+
+A core reset must not begin and end within one stop of ``ring_clk``. The clock
+must give at least three rising edges between the edge at which the core
+domain's reset asserts and its release edge. A loss of ``LOCK`` is a core reset
+and falls under the same rule. A core reset may therefore begin during a stop
+if the clock restarts in time, and it may end during a stop if the three edges
+came before. A core reset of the minimum length with ``ring_clk`` running always
+meets the rule.
+
+This is a limit of the design. The ring side of the crossing has no reset, and
+it must see ``ack`` low through its synchronizer during every core reset. If the
+rule is broken while the ring's ``ack`` synchronizer holds ``ack`` high and
+``req`` is still high, the core drops ``ack`` in reset and raises it again at its
+first load, and the ring never sees it low. After the restart the ring loads its
+statistics copy on the old ``ack`` with no synchronizer delay, so that copy can
+be torn. Two handshakes can then stay in flight, with a statistics load every
+two ``ring_clk`` cycles and no synchronizer margin on any of them. Only a core
+reset with ``ring_clk`` running clears this, and statistics must not be trusted
+until then. A ring reset does not clear it, because it does not reach the
+crossing. The phase of the crossing cannot be seen from outside the block, so
+the chip's clock control must keep the rule in every phase.
 
 PLL enable and lock
 ~~~~~~~~~~~~~~~~~~~
