@@ -72,8 +72,8 @@
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_clock_stop",
       "+test=resets_together",
-      "+test=resets_together +seed=2",
       "+test=fifo_full",
       "+test=ring_regs",
       "+test=same_set",

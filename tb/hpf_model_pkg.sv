@@ -277,4 +277,97 @@ package hpf_model_pkg;
 
   endclass
 
+  // the configuration crossing counted in edges of both clocks, as the specification describes it. each
+  // side takes the other's output as it stood before the edge, so edges of the two clocks may coincide.
+  // a flop is known once a core reset has settled the loop behind it.
+  class hpf_crossing_model;
+
+    // ring side
+    bit req;
+    bit ack_first;
+    bit ack_second;
+    bit req_known;
+    bit ack_first_known;
+    bit ack_second_known;
+    hpf_cfg_t cfg_copy;
+    bit load_cfg;
+    bit load_stats;
+
+    // core side
+    bit req_first;
+    bit req_second;
+    bit ack;
+    bit loaded;
+    bit loaded_before;
+    bit req_first_known;
+    bit req_second_known;
+    bit ack_known;
+    bit loaded_known;
+    hpf_cfg_t core_cfg;
+    bit load;
+
+    longint ring_loads;
+    longint core_loads;
+
+    function new();
+      cfg_copy = CFG_RESET;
+      core_cfg = CFG_RESET;
+    endfunction
+
+    function bit ring_known();
+      return req_known && ack_first_known && ack_second_known;
+    endfunction
+
+    function bit core_known();
+      return req_first_known && req_second_known && ack_known && loaded_known;
+    endfunction
+
+    // {req, ack first stage, ack second stage} after the last ring edge
+    function bit [2:0] ring_state();
+      return {req, ack_first, ack_second};
+    endfunction
+
+    function void ring_edge(bit ack_in, bit ack_in_known, hpf_cfg_t cfg);
+      load_cfg = ring_known() && !req && !ack_second;
+      load_stats = ring_known() && req && ack_second;
+      if (load_cfg) cfg_copy = cfg;
+      if (load_stats) ring_loads++;
+      req = !ack_second;
+      ack_second = ack_first;
+      ack_first = ack_in;
+      req_known = ack_second_known;
+      ack_second_known = ack_first_known;
+      ack_first_known = ack_in_known;
+    endfunction
+
+    // rst is the core domain's reset before the edge. forget marks the core side unknown, for a reset that
+    // the bench cannot time.
+    function void core_edge(bit req_in, bit req_in_known, hpf_cfg_t copy_in, bit rst, bit forget);
+      bit known;
+      known = core_known();
+      loaded_before = loaded;
+      load = known && req_second && !ack && !rst;
+      if (load) begin
+        core_cfg = copy_in;
+        core_loads++;
+      end
+      if (rst) core_cfg = CFG_RESET;
+      loaded = !rst && (loaded || load);
+      ack = !rst && req_second;
+      loaded_known = rst || (loaded_known && known);
+      ack_known = rst || req_second_known;
+      req_second = req_first;
+      req_second_known = req_first_known;
+      req_first = req_in;
+      req_first_known = req_in_known;
+      if (forget) begin
+        req_first_known = 1'b0;
+        req_second_known = 1'b0;
+        ack_known = 1'b0;
+        loaded_known = 1'b0;
+      end
+    endfunction
+
+  endclass
+
 endpackage

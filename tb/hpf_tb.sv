@@ -10,12 +10,16 @@ module hpf_tb;
   localparam real RING_RESET_NS = 20.0;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int unsigned CONFIG_BOUND = 10;
+  localparam int unsigned STATS_BOUND = 10;
   localparam int unsigned INITIAL_PASS = 256;
   localparam int unsigned READY_LIMIT = 600;
   localparam int unsigned LATENCY_LIMIT = 20;
   localparam int unsigned MISSING_LIMIT = 64;
   localparam int unsigned MAX_FAILS = 20;
   localparam int unsigned PASS_LIMIT = 1200;
+  localparam int unsigned HANDSHAKE_CYCLES = 6;
+  localparam int unsigned RESET_RING_EDGES = 3;
+  localparam int STREAM_ID = -1;
 
   typedef enum int {TRAFFIC_NONE, TRAFFIC_RANDOM} traffic_e;
   typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM} ready_e;
@@ -146,7 +150,19 @@ module hpf_tb;
   bit ring_reset = 1'b1;
   bit ring_reset_before = 1'b1;
   longint ring_release_cycle = -1;
+  longint ring_assert_cycle = -1;
   bit ring_checks = 1'b0;
+
+  // the configuration crossing as the bench expects it, with each side's output as the other last saw it
+  hpf_crossing_model crossing = new();
+  bit crossing_req = 1'b0;
+  bit crossing_req_known = 1'b0;
+  bit crossing_ack = 1'b0;
+  bit crossing_ack_known = 1'b0;
+  hpf_cfg_t crossing_copy = CFG_RESET;
+  longint stats_loads [$];
+  bit [31:0] requests_at_edge [16];
+  int resets_at_edge [16];
 
   // ring traffic
   flit_t ring_queue [$];
@@ -168,6 +184,9 @@ module hpf_tb;
   bit core_reset = 1'b1;
   bit core_reset_before = 1'b1;
   longint core_release_cycle = -1;
+  longint core_assert_ring_cycle = 0;
+  realtime core_assert_time = 0.0;
+  longint core_load_cycle = -1;
   bit core_checks = 1'b0;
   bit core_unknown = 1'b0;
   int core_resets = 0;
@@ -225,6 +244,15 @@ module hpf_tb;
     return x[63:32];
   endfunction
 
+  function automatic void reseed(int unsigned value);
+    rng_state = '{64'h9e37_79b9_7f4a_7c15, 64'hbf58_476d_1ce4_e5b9, 64'h94d0_49bb_1331_11eb};
+    for (int i = 0; i < 3; i++) begin
+      rng_state[i] ^= {32'(value) * 32'h9e37_79b9, 32'(value + i) * 32'h85eb_ca6b};
+      if (rng_state[i] == 0) rng_state[i] = 64'h1;
+      void'(random32(i));
+    end
+  endfunction
+
   function automatic int unsigned below(int stream, int unsigned limit);
     return random32(stream) % limit;
   endfunction
@@ -254,16 +282,26 @@ module hpf_tb;
     forever #(ref_period / 2.0) ref_clk = ~ref_clk;
   end
 
-  // the ring clock stops low and keeps its phase
+  // the ring clock stops at the level asked for and restarts on its own grid, so no phase is shorter than
+  // half a period
   bit ring_clock_on = 1'b1;
+  bit ring_stop_level = 1'b0;
   longint ring_restart_cycle = 0;
+  realtime ring_level_time = 0.0;
 
   initial begin
     #(ring_phase);
     forever begin
       #(RING_PERIOD_NS / 2.0);
-      if (ring_clock_on || ring_clk) ring_clk = ~ring_clk;
+      if (ring_clock_on || ring_clk != ring_stop_level) ring_clk = ~ring_clk;
     end
+  end
+
+  always @(ring_clk) begin
+    if ($realtime > 0.0 && $realtime - ring_level_time < RING_PERIOD_NS / 2.0 - 0.001) begin
+      fail($sformatf("environment: a ring_clk phase of %0.3f ns, below half a period", $realtime - ring_level_time));
+    end
+    ring_level_time = $realtime;
   end
 
   // ring register mirror
@@ -357,6 +395,17 @@ module hpf_tb;
       ring_release_cycle = ring_cycle;
       ring_checks = 1'b1;
     end
+    if (!ring_reset_before && ring_reset) ring_assert_cycle = ring_cycle;
+    requests_at_edge[ring_cycle % 16] = model.stats[STAT_REQUESTS];
+    resets_at_edge[ring_cycle % 16] = core_resets;
+    crossing.ring_edge(crossing_ack, crossing_ack_known, mirror_cfg());
+    crossing_req <= crossing.req;
+    crossing_req_known <= crossing.req_known;
+    crossing_copy <= crossing.cfg_copy;
+    if (crossing.load_stats) begin
+      stats_loads.push_back(ring_cycle);
+      if (stats_loads.size() > 8) void'(stats_loads.pop_front());
+    end
     if (verbose && ring_reset != ring_reset_before) begin
       note($sformatf("ring cycle %0d is the %s edge", ring_cycle, ring_reset ? "asserting" : "release"));
     end
@@ -399,6 +448,76 @@ module hpf_tb;
     return flit;
   endfunction
 
+  // reads of requests in every free ring slot show each load of the ring's statistics copy. a change
+  // between two answers needs a load at an edge from the first to the second, and with traffic in every
+  // core cycle each load changes the value and loads come one handshake apart.
+  bit stream_on = 1'b0;
+  longint stream_cycles [2] = '{-10, -10};
+  bit [31:0] stream_values [2] = '{32'h0, 32'h0};
+  longint stream_change = -1;
+  longint busy_cycles = 0;
+  int stream_changes = 0;
+  int stream_periods = 0;
+  int stream_ages = 0;
+
+  function automatic flit_t stream_flit();
+    flit_t flit;
+    flit.valid = 1'b1;
+    flit.cmd = RING_READ;
+    flit.addr = {ring_node_id, REG_STATS_BASE + 8'(STAT_REQUESTS)};
+    flit.data = 32'h0;
+    flit.id = STREAM_ID;
+    return flit;
+  endfunction
+
+  function automatic bit stats_loaded_between(longint first, longint last);
+    foreach (stats_loads[i]) if (stats_loads[i] >= first && stats_loads[i] <= last) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stream_steady();
+    return crossing.ring_known() && crossing.core_known() && !core_unknown && !core_reset && busy_cycles > 64;
+  endfunction
+
+  function automatic void stream_answer(bit [31:0] value);
+    bit adjacent;
+    int oldest;
+    adjacent = stream_cycles[0] == ring_cycle - 1;
+
+    // counts no older than the bound, in running ring cycles
+    oldest = (ring_cycle - STATS_BOUND) % 16;
+    if (ring_cycle > STATS_BOUND && crossing.core_known() && !core_unknown && resets_at_edge[oldest] == core_resets) begin
+      stream_ages++;
+      if (value < requests_at_edge[oldest] || value > requests_at_edge[ring_cycle % 16]) begin
+        fail($sformatf("requests reads %0d, outside the %0d to %0d counted in the last %0d ring cycles", value,
+                       requests_at_edge[oldest], requests_at_edge[ring_cycle % 16], STATS_BOUND));
+      end
+    end
+    if (value != stream_values[0] && stream_cycles[0] >= 0) begin
+      if (crossing.ring_known() && !stats_loaded_between(stream_cycles[0], ring_cycle)) begin
+        fail($sformatf("the statistics copy changed from %0d to %0d between ring cycles %0d and %0d, with no load due",
+                       stream_values[0], value, stream_cycles[0], ring_cycle));
+      end
+      stream_changes++;
+      if (adjacent && stream_change >= 0 && stream_steady()) begin
+        if (ring_cycle - stream_change != HANDSHAKE_CYCLES) begin
+          fail($sformatf("statistics loads %0d ring cycles apart, not %0d", ring_cycle - stream_change,
+                         HANDSHAKE_CYCLES));
+        end
+        stream_periods++;
+      end
+      stream_change = (adjacent && stream_steady()) ? ring_cycle : -1;
+    end else if (adjacent && stream_cycles[1] == ring_cycle - 2 && value == stream_values[1] && stream_steady() &&
+                 stats_loaded_between(ring_cycle - 1, ring_cycle - 1)) begin
+      fail($sformatf("the statistics copy kept %0d over its load at ring cycle %0d", value, ring_cycle - 1));
+    end
+    if (!stream_steady()) stream_change = -1;
+    stream_cycles[1] = stream_cycles[0];
+    stream_values[1] = stream_values[0];
+    stream_cycles[0] = ring_cycle;
+    stream_values[0] = value;
+  endfunction
+
   function automatic void ring_check();
     flit_t expected;
     bit known;
@@ -406,7 +525,7 @@ module hpf_tb;
     if (ring_reset || ring_reset_before) begin
       if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring domain is in reset");
       if (ring_reset) mirror_reset();
-      if (ring_sent.id != 0) ring_dropped[ring_sent.id] = 1'b1;
+      if (ring_sent.id > 0) ring_dropped[ring_sent.id] = 1'b1;
       return;
     end
 
@@ -434,11 +553,12 @@ module hpf_tb;
                      ring_out_valid, ring_out_cmd, ring_out_addr, ring_out_data, expected.cmd, expected.addr,
                      expected.data, known ? "" : " (data not checked)"));
     end
-    if (ring_sent.id != 0) begin
+    if (ring_sent.id > 0) begin
       ring_result[ring_sent.id] = ring_out_data;
       ring_result_cycle[ring_sent.id] = ring_cycle;
       if (ring_sent.cmd == RING_WRITE) last_write_cycle = ring_cycle;
     end
+    if (ring_sent.id == STREAM_ID) stream_answer(ring_out_data);
   endfunction
 
   function automatic void ring_drive();
@@ -447,6 +567,7 @@ module hpf_tb;
     quiet = ring_rst_n && !ring_sync1 && !ring_sync2 && !ring_hold && !ring_reset;
     if (quiet && ring_queue.size() > 0) flit = ring_queue.pop_front();
     else if (!quiet && ring_reset_queue.size() > 0) flit = ring_reset_queue.pop_front();
+    else if (quiet && stream_on) flit = stream_flit();
     else flit = background_flit();
     ring_in_valid <= flit.valid;
     ring_in_cmd <= flit.cmd;
@@ -538,14 +659,26 @@ module hpf_tb;
       core_sync2 = core_sync1;
       core_sync1 = 1'b0;
     end
-    if (core_reset && !core_reset_before) core_reset_started();
+    if (core_reset && !core_reset_before) begin
+      core_reset_started();
+      core_assert_ring_cycle = ring_cycle;
+      core_assert_time = $realtime;
+    end
     if (verbose && core_reset != core_reset_before) begin
       note($sformatf("core cycle %0d is the %s edge", core_cycle, core_reset ? "asserting" : "release"));
     end
     if (core_reset_before && !core_reset) begin
       core_release_cycle = core_cycle;
       core_checks = 1'b1;
+      if (!core_unknown && ring_cycle - core_assert_ring_cycle < RESET_RING_EDGES) begin
+        fail($sformatf("environment: a core reset began and ended with %0d ring_clk edges in it, fewer than %0d",
+                       ring_cycle - core_assert_ring_cycle, RESET_RING_EDGES));
+      end
     end
+    crossing.core_edge(crossing_req, crossing_req_known, crossing_copy, core_reset_before, core_unknown || core_cycle < 4);
+    crossing_ack <= crossing.ack;
+    crossing_ack_known <= crossing.ack_known;
+    if (crossing.load && !crossing.loaded_before) core_load_cycle = core_cycle;
   end
 
   function automatic void core_reset_started();
@@ -557,6 +690,18 @@ module hpf_tb;
     missing_reported = 1'b0;
     ready_up = 1'b0;
     ready_late_reported = 1'b0;
+  endfunction
+
+  // without the crossing in step, the ring clock must have run for the whole limit
+  function automatic bit ready_overdue();
+    longint due;
+    if (!crossing.core_known()) begin
+      return ring_clock_on && core_cycle - core_release_cycle > READY_LIMIT &&
+             core_cycle - ring_restart_cycle > READY_LIMIT;
+    end
+    if (!crossing.loaded) return 1'b0;
+    due = core_load_cycle > core_release_cycle ? core_load_cycle : core_release_cycle;
+    return core_cycle - due > READY_LIMIT;
   endfunction
 
   function automatic void check_ready();
@@ -571,15 +716,18 @@ module hpf_tb;
           fail($sformatf("snoop_ready rose %0d cycles after the core reset ended, before the initial pass",
                          core_cycle - core_release_cycle));
         end
+        if (crossing.core_known() && !crossing.loaded_before) begin
+          fail("snoop_ready rose before the first configuration load after the core reset");
+        end
         ready_up = 1'b1;
         ready_rise_cycle = core_cycle;
         model.configure(mirror_cfg());
       end else if (snoop_ready !== 1'b0) begin
         fail("snoop_ready unknown after the core reset");
-      end else if (ring_clock_on && core_cycle - core_release_cycle > READY_LIMIT &&
-                   core_cycle - ring_restart_cycle > READY_LIMIT && !ready_late_reported) begin
+      end else if (!ready_late_reported && ready_overdue()) begin
         ready_late_reported = 1'b1;
-        fail($sformatf("snoop_ready still low %0d cycles after the core reset ended", READY_LIMIT));
+        fail($sformatf("snoop_ready still low %0d cycles after the core reset ended and the first configuration load",
+                       READY_LIMIT));
       end
     end else if (snoop_ready !== 1'b1) begin
       fail("snoop_ready fell outside a core reset");
@@ -795,8 +943,12 @@ module hpf_tb;
       if (snoop_ready === 1'b1) begin
         transfer(core_cycle + 1);
         request_pending = 1'b0;
+        busy_cycles++;
+      end else begin
+        busy_cycles = 0;
       end
     end else begin
+      busy_cycles = 0;
       snoop_valid <= 1'b0;
       snoop_addr <= {random32(1), 8'(random32(1))};
       snoop_opcode <= OPCODE_BITS'(random32(1));
@@ -1145,96 +1297,7 @@ module hpf_tb;
     run_random(4000);
     check_stats("with the reset configuration");
 
-    core_reset_without_ring_clock();
-    write_during_core_reset();
     ring_reset_outlasting_core();
-  endtask
-
-  // a core reset while the ring clock is stopped just after req fell, so that the core cannot load its
-  // configuration until the clock runs again. the change of a statistic in back-to-back reads marks the
-  // edge at which req fell.
-  task automatic core_reset_without_ring_clock();
-    int ids [16];
-    bit [31:0] previous;
-    bit [31:0] value;
-    bit stopped;
-    longint start;
-
-    traffic_mode = TRAFFIC_RANDOM;
-    wait_core(200);
-    foreach (ids[i]) ids[i] = ring_post(RING_READ, REG_STATS_BASE + 8'(STAT_REQUESTS), 32'h0);
-    stopped = 1'b0;
-    foreach (ids[i]) begin
-      while (!ring_result.exists(ids[i]) && !ring_dropped.exists(ids[i])) begin
-        @(negedge ring_clk);
-        #(0.1);
-      end
-      value = ring_result.exists(ids[i]) ? ring_result[ids[i]] : 32'h0;
-      if (i > 0 && value != previous) begin
-        ring_clock_on = 1'b0;
-        stopped = 1'b1;
-        break;
-      end
-      previous = value;
-    end
-    if (!stopped) begin
-      fail("the statistics copy did not change in 16 ring cycles of traffic");
-      return;
-    end
-
-    core_reset_pulse(CORE_RESET_NS, 0.45);
-    while (!core_checks || core_reset) @(negedge core_clk_out);
-    start = core_cycle;
-    while (core_cycle < start + INITIAL_PASS + 400) begin
-      if (snoop_ready !== 1'b0) begin
-        fail($sformatf("snoop_ready rose %0d cycles after the core reset, with the ring clock stopped before a load",
-                       core_cycle - core_release_cycle));
-        break;
-      end
-      @(negedge core_clk_out);
-    end
-
-    ring_clock_on = 1'b1;
-    ring_restart_cycle = core_cycle;
-    start = ring_cycle;
-    while (snoop_ready !== 1'b1 && ring_cycle < start + CONFIG_BOUND) @(negedge core_clk_out);
-    if (snoop_ready !== 1'b1) begin
-      fail($sformatf("snoop_ready still low %0d ring cycles after the ring clock restarted", CONFIG_BOUND));
-    end
-    wait_core(1500);
-    check_stats("core reset with the ring clock stopped");
-  endtask
-
-  // a write during a core reset, after req has risen, is not in the copy that the core loads at the release.
-  // the ring clock stops before the release, so that the core keeps the old copy long enough to be seen.
-  task automatic write_during_core_reset();
-    hpf_cfg_t held;
-    write_config(config_of(1'b1, 2, 3));
-    held = mirror_cfg();
-    quiesce();
-
-    @(posedge core_clk_out);
-    #(0.4);
-    core_rst_n = 1'b0;
-    while (!core_reset) @(negedge core_clk_out);
-    wait_ring(8);
-    ring_write(REG_CTRL, 32'd0);
-    wait_ring(3);
-    ring_clock_on = 1'b0;
-    core_rst_n = 1'b1;
-
-    wait_ready();
-    model.configure(held);
-    traffic_mode = TRAFFIC_RANDOM;
-    wait_core(800);
-    quiesce();
-
-    ring_clock_on = 1'b1;
-    ring_restart_cycle = core_cycle;
-    last_write_cycle = ring_cycle;
-    settle();
-    check_stats("write during a core reset");
-    if (model.stats[STAT_SAMPLES] == 0) fail("no page was sampled with the copy held over the core reset");
   endtask
 
   // the ring reset held past the initial pass of a core reset. the handshake runs through a ring reset, so the
@@ -1261,6 +1324,293 @@ module hpf_tb;
     check_stats("after the ring reset that outlasted a core reset");
   endtask
 
+  // ring clock stops
+
+  typedef enum int {STOP_ALONE, STOP_RING_RESET, STOP_CORE_RESET, STOP_BOTH_RESETS} stop_e;
+
+  // ring side of the crossing after an edge, {req, ack first stage, ack second stage}, in handshake order
+  bit [2:0] stop_states [HANDSHAKE_CYCLES] = '{3'b100, 3'b110, 3'b111, 3'b011, 3'b001, 3'b000};
+  int stops_reached [HANDSHAKE_CYCLES][2][4];
+
+  function automatic string configuration_phase(bit [2:0] state);
+    case (state)
+      3'b100: return "request rising";
+      3'b110, 3'b111: return "acknowledged";
+      3'b011: return "request falling";
+      default: return "acknowledge falling";
+    endcase
+  endfunction
+
+  function automatic string statistics_phase(bit [2:0] state);
+    case (state)
+      3'b100: return "snapshot taken";
+      3'b110: return "acknowledge crossing";
+      3'b111: return "copy loading";
+      3'b011: return "copy loaded";
+      default: return "copy held";
+    endcase
+  endfunction
+
+  task automatic wait_ring_state(bit [2:0] state);
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      #(0.05);
+      edges++;
+    end while (!(crossing.ring_known() && crossing.ring_state() == state) && edges < 4 * HANDSHAKE_CYCLES);
+    if (!crossing.ring_known() || crossing.ring_state() != state) begin
+      fail($sformatf("the crossing did not reach state %b in %0d ring cycles", state, edges));
+    end
+  endtask
+
+  // stops the clock after the edge that leaves the crossing in the given state, so it stays in that state
+  task automatic stop_in_state(bit [2:0] state, bit level);
+    wait_ring_state(state);
+    if (!mirror_pll_en || !lock_value) fail("environment: the ring clock stopped while the PLL is off or relocking");
+    ring_stop_level = level;
+    ring_clock_on = 1'b0;
+  endtask
+
+  task automatic restart_ring_clock();
+    ring_clock_on = 1'b1;
+    ring_restart_cycle = core_cycle;
+  endtask
+
+  task automatic expect_config_registers(string label);
+    bit [7:0] offsets [7] = '{REG_CTRL, REG_OPCODE_MASK, REG_SAMPLE_N, REG_EPOCH_INSERTS, REG_EPOCH_CYCLES,
+                              REG_THRESHOLD, REG_PLL_CTRL};
+    bit known;
+    foreach (offsets[i]) expect_register(offsets[i], mirror_value(offsets[i], known), label);
+  endtask
+
+  // one stop of the ring clock in a given state. a new opcode mask is in flight when the clock stops, and
+  // opcode 15 is sampled only under the new one. traffic on opcodes 8 to 14, which no configuration samples,
+  // keeps the statistics moving for the stream of reads once the clock runs again.
+  task automatic stop_case(int position, bit level, stop_e kind, int index);
+    bit [2:0] state;
+    string label;
+    real length;
+    longint restart_edge;
+    longint periods;
+    bit held_valid;
+    bit [1:0] held_cmd;
+    bit [RING_ADDR_BITS-1:0] held_addr;
+    bit [RING_DATA_BITS-1:0] held_data;
+    bit ring_reset_in_stop;
+    bit core_reset_in_stop;
+
+    state = stop_states[position];
+    label = $sformatf("stop %0d (%b, %s, %s)", index, state, level ? "high" : "low", kind.name());
+    ring_reset_in_stop = kind inside {STOP_RING_RESET, STOP_BOTH_RESETS};
+    core_reset_in_stop = kind inside {STOP_CORE_RESET, STOP_BOTH_RESETS};
+    traffic_opcodes = 16'h00ff;
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_core(100 + below(0, 100));
+    ring_write(REG_OPCODE_MASK, 32'(mirror_opcode_mask ^ 16'h8000));
+    stop_in_state(state, level);
+    stops_reached[position][level][kind]++;
+    held_valid = ring_out_valid;
+    held_cmd = ring_out_cmd;
+    held_addr = ring_out_addr;
+    held_data = ring_out_data;
+
+    // the ring reset is a 3 ns pulse or one of the minimum length
+    length = 120.0 + real'(below(0, 200));
+    if (ring_reset_in_stop) begin
+      #(length * 0.2);
+      ring_rst_n = 1'b0;
+      #(index % 2 == 0 ? 3.0 : RING_RESET_NS);
+      ring_rst_n = 1'b1;
+    end
+    #(length * 0.5);
+
+    // a core reset that begins in the stop ends only after the clock has run again
+    if (core_reset_in_stop) begin
+      core_rst_n = 1'b0;
+      while (!core_reset) @(posedge core_clk_out);
+      #(0.4 + real'(below(0, 40)) * 0.1);
+    end else begin
+      #(length * 0.3);
+    end
+    if (ring_out_valid !== held_valid || ring_out_cmd !== held_cmd || ring_out_addr !== held_addr ||
+        ring_out_data !== held_data) begin
+      fail($sformatf("%s: ring outputs moved while the clock was stopped", label));
+    end
+    traffic_opcodes = 16'h7f00;
+    restart_edge = ring_cycle;
+    restart_ring_clock();
+    if (core_reset_in_stop) begin
+      #(CORE_RESET_NS);
+      core_rst_n = 1'b1;
+    end
+
+    // a ring reset from the stop asserts at the second edge and is released at the fourth
+    if (ring_reset_in_stop) begin
+      wait_ring_released();
+      if (ring_assert_cycle != restart_edge + 2 || ring_release_cycle != restart_edge + 4) begin
+        fail($sformatf("%s: ring reset asserted %0d and released %0d edges after the restart", label,
+                       ring_assert_cycle - restart_edge, ring_release_cycle - restart_edge));
+      end
+      last_write_cycle = ring_release_cycle;
+    end
+    if (core_reset_in_stop) wait_ready();
+    settle();
+
+    // the handshake period returns
+    periods = stream_periods;
+    wait_ring(10 * HANDSHAKE_CYCLES);
+    if (stream_periods < periods + 4) begin
+      fail($sformatf("%s: %0d handshake periods seen after the restart, expected at least 4", label,
+                     stream_periods - periods));
+    end
+
+    quiesce();
+    repeat (3 * hpf_model::window_size(mirror_sample_n)) begin
+      request_queue.push_back('{addr: {random_page(0), 12'(random32(0))}, opcode: 4'hf});
+    end
+    check_stats(label);
+    expect_config_registers(label);
+    if (ring_reset_in_stop) write_config(config_of(1'b1, 2, 3, 16'h00ff));
+  endtask
+
+  // a core reset that sees exactly the three ring edges that the specification asks for, the first of them
+  // just before ack falls. the ring takes the old ack at that edge, so req is low when the clock stops after
+  // the third, and the core cannot load its configuration until the clock runs again.
+  task automatic core_reset_before_restart();
+    realtime first_edge;
+    realtime asserting;
+    realtime fall;
+    real core_period;
+    longint start;
+
+    traffic_opcodes = 16'h00ff;
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_core(200);
+    wait_ring_state(3'b110);
+
+    // the asserting edge is the second core edge after the fall, and the last before the next ring edge
+    core_period = ref_period / 10.0;
+    first_edge = ring_edge_time + RING_PERIOD_NS;
+    asserting = core_edge_time + core_period * $floor((first_edge - core_edge_time) / core_period);
+    fall = asserting - 1.5 * core_period;
+    #(fall - $realtime);
+    core_rst_n = 1'b0;
+    start = ring_cycle;
+    while (!core_reset) @(negedge core_clk_out);
+    if (core_assert_time - asserting > 0.001 || asserting - core_assert_time > 0.001 || core_assert_ring_cycle != start) begin
+      fail("the core reset did not assert just before a ring edge");
+    end
+    repeat (start + RESET_RING_EDGES - ring_cycle) @(posedge ring_clk);
+    #(0.05);
+    ring_stop_level = 1'b0;
+    ring_clock_on = 1'b0;
+    if (crossing.ring_state() != 3'b000) begin
+      fail($sformatf("the crossing is in state %b after the three edges, not 000", crossing.ring_state()));
+    end
+    #(fall + CORE_RESET_NS - $realtime);
+    core_rst_n = 1'b1;
+
+    while (!core_checks || core_reset) @(negedge core_clk_out);
+    start = core_cycle;
+    while (core_cycle < start + INITIAL_PASS + 400) begin
+      if (snoop_ready !== 1'b0) begin
+        fail($sformatf("snoop_ready rose %0d cycles after the core reset, with the ring clock stopped before a load",
+                       core_cycle - core_release_cycle));
+        break;
+      end
+      @(negedge core_clk_out);
+    end
+
+    restart_ring_clock();
+    start = ring_cycle;
+    while (snoop_ready !== 1'b1 && ring_cycle < start + CONFIG_BOUND) @(negedge core_clk_out);
+    if (snoop_ready !== 1'b1) begin
+      fail($sformatf("snoop_ready still low %0d ring cycles after the ring clock restarted", CONFIG_BOUND));
+    end
+    wait_core(1500);
+    check_stats("core reset released in a stop, req low");
+  endtask
+
+  // a write during a core reset, after req has risen, is not in the copy that the core loads at the release.
+  // the ring clock stops before the release, and the core loads without it.
+  task automatic write_during_core_reset();
+    hpf_cfg_t held;
+    write_config(config_of(1'b1, 2, 3));
+    held = mirror_cfg();
+    quiesce();
+
+    @(posedge core_clk_out);
+    #(0.4);
+    core_rst_n = 1'b0;
+    while (!core_reset) @(negedge core_clk_out);
+    wait_ring(8);
+    ring_write(REG_CTRL, 32'd0);
+    wait_ring(3);
+    ring_stop_level = 1'b1;
+    ring_clock_on = 1'b0;
+    core_rst_n = 1'b1;
+
+    wait_ready();
+    if (crossing.core_cfg !== held) fail("the core loaded a copy other than the one taken before the write");
+    model.configure(crossing.core_cfg);
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_core(800);
+    quiesce();
+
+    restart_ring_clock();
+    last_write_cycle = ring_cycle;
+    settle();
+    check_stats("write during a core reset");
+    if (model.stats[STAT_SAMPLES] == 0) fail("no page was sampled with the copy held over the core reset");
+  endtask
+
+  task automatic test_ring_clock_stop();
+    int index;
+    int reached;
+    bit configuration [string];
+    bit statistics [string];
+    startup();
+    ring_background = 1'b1;
+    write_config(config_of(1'b1, 2, 3, 16'h00ff));
+    make_hot_pages(24);
+    hot_rate = 96;
+    bus_rate = 128;
+    promo_mode = READY_HIGH;
+    stream_on = 1'b1;
+
+    index = 0;
+    for (int kind = STOP_ALONE; kind <= STOP_BOTH_RESETS; kind++) begin
+      foreach (stop_states[i]) begin
+        for (int level = 0; level < 2; level++) begin
+          stop_case(i, level, stop_e'(kind), index);
+          index++;
+        end
+      end
+    end
+    stream_on = 1'b0;
+
+    // every state at both levels in each kind of stop
+    reached = 0;
+    foreach (stops_reached[i, level, kind]) begin
+      if (stops_reached[i][level][kind] > 0) begin
+        reached++;
+        configuration[configuration_phase(stop_states[i])] = 1'b1;
+        statistics[statistics_phase(stop_states[i])] = 1'b1;
+      end else begin
+        fail($sformatf("no stop in state %b at level %0d, kind %0d", stop_states[i], level, kind));
+      end
+    end
+    note($sformatf("%0d of %0d stops reached: %0d configuration phases, %0d statistics phases, %0d copy changes, %0d ages and %0d handshake periods checked",
+                   reached, HANDSHAKE_CYCLES * 8, configuration.size(), statistics.size(), stream_changes, stream_ages,
+                   stream_periods));
+    if (stream_periods < 48 * 4) fail($sformatf("only %0d handshake periods checked", stream_periods));
+    if (stream_ages < 1000) fail($sformatf("only %0d statistics ages checked", stream_ages));
+
+    core_reset_before_restart();
+    write_during_core_reset();
+  endtask
+
   task automatic burst_check(int unsigned threshold, string label);
     bit [PAGE_BITS-1:0] pages [4];
     align_window();
@@ -1269,7 +1619,17 @@ module hpf_tb;
     check_stats(label);
   endtask
 
+  // the sequences of two seeds one after the other, each from a fresh start of both domains. the second
+  // keeps the node number of the first, and its first draw, which would pick the node, is dropped.
   task automatic test_resets_together();
+    resets_together_sequence();
+    reseed(seed + 1);
+    void'(random32(0));
+    resets_together_sequence();
+  endtask
+
+  task automatic resets_together_sequence();
+    traffic_opcodes = 16'hffff;
     startup();
     ring_background = 1'b1;
 
@@ -1936,11 +2296,7 @@ module hpf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", ref_period));
     verbose = $test$plusargs("verbose");
-    for (int i = 0; i < 3; i++) begin
-      rng_state[i] ^= {32'(seed) * 32'h9e37_79b9, 32'(seed + i) * 32'h85eb_ca6b};
-      if (rng_state[i] == 0) rng_state[i] = 64'h1;
-      void'(random32(i));
-    end
+    reseed(seed);
     ring_node_id = 8'(random32(0));
     if (ring_node_id == 8'h00 || ring_node_id == 8'hff) ring_node_id = 8'h5a;
 
@@ -1949,6 +2305,7 @@ module hpf_tb;
       "sampler": watchdog = 200_000.0;
       "threshold": watchdog = 150_000.0;
       "epochs": watchdog = 500_000.0;
+      "ring_clock_stop": watchdog = 300_000.0;
       default: watchdog = 120_000.0;
     endcase
     fork
@@ -1966,6 +2323,7 @@ module hpf_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "resets_together": test_resets_together();
+      "ring_clock_stop": test_ring_clock_stop();
       "fifo_full": test_fifo_full();
       "ring_regs": test_ring_regs();
       "same_set": test_same_set();
