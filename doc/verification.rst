@@ -65,11 +65,29 @@ Testbench
 The testbench (module ``hpf_tb``) instantiates ``hpf`` with the behavioral
 models of the PLL and the macros. It runs ``ref_clk`` at 100 MHz, so the core
 runs at 1.0 GHz from the PLL model, and ``ring_clk`` at 200 MHz with a fixed
-offset of 1.23 ns. The ring clock can be stopped and restarted. Each reset is applied for
+offset of 1.23 ns. The ring clock can be stopped at either level and restarts on
+its own grid, so no phase is shorter than 2.5 ns. Each reset is applied for
 its minimum length of 20 ns unless a run says otherwise. The bench keeps its
 own copy of the reset synchronizer timing, so the asserting and release edges
 of *Assertion and release* are known in every cycle. All randomness comes from
 a seed given by the run.
+
+The bench also follows the configuration crossing edge by edge, in a model of
+the handshake (class ``hpf_crossing_model`` of the model package) built from
+*Configuration crossing* and driven by the bench's own view of both clocks and
+of the core reset. It gives the phase of the handshake and the edges of every
+load without reaching into the design, so it serves the netlists too. A scratch
+copy of the bench compared it with the crossing's own flops by hierarchical
+reference, and it agreed at every edge of all twelve runs once a core reset had
+settled it (114,064 ring edges and 580,419 core edges).
+
+Two environment checks fail a run whose stimulus breaks the specification: a
+``ring_clk`` phase shorter than 2.5 ns, and a core reset with fewer than three
+``ring_clk`` edges between its asserting and release edges. The pulses below
+the minimum length in ``core_reset``, which that run marks as outside the
+specification, are exempt. A scratch run that applied a 20 ns core reset within
+one stop of the ring clock, in the acknowledged phase, failed on the second
+check at the release edge.
 
 These checks run in every cycle of every run.
 
@@ -87,9 +105,10 @@ These checks run in every cycle of every run.
        to ``promo_valid`` must not pass 20 cycles.
    * - ``snoop_ready``
      - Low from the asserting edge of a core reset. Not high before the 256
-       cycles of the initial pass after the release, and high within 600
-       cycles of the release while ``ring_clk`` runs. It never falls outside a
-       core reset and is never unknown after one.
+       cycles of the initial pass after the release or before the first
+       configuration load after it, and high within 600 cycles of the later of
+       the release and that load. It never falls outside a core reset and is
+       never unknown after one.
    * - read-return bus
      - Every beat leaves two edges after it entered, with all 544 bits
        unchanged, and ``rbus_out_valid`` equals ``rbus_in_valid`` two edges
@@ -127,15 +146,21 @@ Runs
      - LM-1, RS-1
    * - ``ring_reset``
      - A ring reset with flits sent in it, the first flit after the release
-       answered at once, reset values reaching the core, a core reset with the
-       ring clock stopped just after ``req`` fell, a write during a core
-       reset, and a ring reset that outlasts a core reset.
+       answered at once, reset values reaching the core, and a ring reset that
+       outlasts a core reset.
      - RS-1, OP-3
+   * - ``ring_clock_stop``
+     - The ring clock stopped in each of the six ring-side states of the
+       handshake, at both levels, alone, with a ring reset, with a core reset
+       and with both, then a core reset released in a stop with ``req`` low
+       and a write during a core reset released in a stop. Described below.
+     - R2-3
    * - ``resets_together``
      - Both resets from random traffic and configuration in four rounds, then
        a core reset and a ring reset in each of twelve ring cycles of the
-       configuration crossing, each followed by a promotion burst. Run with
-       two seeds.
+       configuration crossing, each followed by a promotion burst. The whole
+       sequence runs twice, from a fresh start each time, with the random
+       streams of the run's seed and of the next seed.
      - RS-1
    * - ``fifo_full``
      - 40 pages cross the threshold with ``promo_ready`` low. Exactly 32 leave,
@@ -175,6 +200,63 @@ Runs
        ``CTRL.enable`` off in mid-window, and ``SAMPLE_N`` changed in
        mid-window.
      - LM-3
+
+The ring side of the crossing holds ``req`` and the two stages of the
+synchronized ``ack``, and it passes through six states in each handshake.
+
+.. list-table:: Stops of ``ring_clock_stop``
+   :header-rows: 1
+
+   * - State {req, ack first stage, ack second stage}
+     - Configuration handshake
+     - Statistics snapshot
+   * - 100
+     - request rising
+     - taken by the core at its load
+   * - 110
+     - acknowledged
+     - acknowledge crossing
+   * - 111
+     - acknowledged
+     - copy loading at the next edge
+   * - 011
+     - request falling
+     - copy loaded
+   * - 001, 000
+     - acknowledge falling
+     - copy held
+
+``ring_clock_stop`` stops the clock right after the edge that leaves the
+crossing in each state, at both levels, in four kinds of stop: alone, with a
+ring reset pulse of 3 ns or 20 ns inside the stop, with a core reset that
+asserts inside the stop and is released after the clock has run again, and
+with both. That makes 48 stops, and the run fails unless it reaches every one.
+A new ``OPCODE_MASK`` is written just before each stop, and sampled traffic runs
+through it. The ring outputs must not move during the stop, and a ring reset
+from the stop must assert at the second edge after the restart and release at
+the fourth. After the restart the new mask must be in use within the bound
+counted in running ring cycles, which a burst on the one opcode that only the
+new mask samples shows in the statistics. The configuration registers are read
+back, and the statistics are compared with the model. The run also reads
+``requests`` in every free ring slot. Each change of the value must fall at a
+statistics load of the crossing model, each load must change it while traffic
+runs in every core cycle, consecutive loads must be exactly six ring cycles
+apart, which shows each transfer completing once and the handshake period
+returning, and every value must lie between the counts of the last ten ring
+cycles. Two cases end the run. A core reset asserts just before a ring edge at
+which the ring still takes the old ``ack``, sees exactly the three ring edges of
+the rule and is released in a stop with ``req`` low, so ``snoop_ready`` must
+stay low until the clock restarts. A write during a core reset, after ``req``
+has risen, must not reach the copy that the core loads at a release within a
+stop, and the core must load that copy without the ring clock.
+
+The run was seen to fail on two faults in a scratch copy of the RTL, each of
+which every other run passes. With the ring loading its statistics copy on
+``req`` alone, without waiting for the synchronized ``ack``, the copy changed two
+edges before any load was due at the first streamed reads after start-up, and
+the loads that were due then found the copy already taken. With a single-stage
+``ack`` synchronizer the same checks failed, and consecutive loads came four
+ring cycles apart instead of six.
 
 Every run passes on the RTL under the sign-off command's bench check
 (``make test``). The workload measures 2.0 cycles per sampled page and a
