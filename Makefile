@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test ci-flow cts grt route gds clocks picture views models
+.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test ci-flow cts grt route gds clocks picture views models handoff
 
 all: equivalence timing early check-placed check-floorplan
 
@@ -53,6 +53,10 @@ gds: $(FINAL_GDS)
 
 # abstract, timing models, netlist, layout, parasitics and constraints in build/views
 views: $(VIEWS)
+
+# the views and their checks: abstract and models, models against the flat timing, constraints
+handoff: views
+	$(MAKE) --no-print-directory check-views check-model check-handoff-sdc
 
 # timing models of the block
 # One session for each mode and corner measures the arcs of every port on the final layout,
