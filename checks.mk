@@ -107,3 +107,24 @@ signoff: $(FINAL_GDS)
 	signoff run signoff/hpf.toml --out $(SIGNOFF_DIR) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# sign-off of a metal-only change against the released layout, from a copy of the configuration
+# whose files are the change's and which freezes the cells and the power mesh
+ECO_SIGNOFF_CHECKS := frozen,routing,equiv,slack,drc,lvs
+ECO_FROZEN_LAYERS := V7 M8 V8 M9
+
+.PHONY: eco-metal-signoff eco-metal-rejects
+eco-metal-signoff:
+	awk -v dir=$(ECO_METAL_DIR) -v start=$(ECO_BASE)/final/hpf.def -v layers='$(ECO_FROZEN_LAYERS)' ' \
+	  /^synth = / { $$0 = "synth = \"" dir "/synth/hpf.v\"" } \
+	  /^def = / { $$0 = "def = \"" dir "/final/hpf.def\"" } \
+	  /^gds = / { $$0 = "gds = \"" dir "/final/hpf.gds\"" } \
+	  /^\[\[mode\]\]/ && !frozen { \
+	    gsub(/ /, "\", \"", layers); \
+	    print "[frozen]\nstart = \"" start "\"\nkeep = [\"base_layers\"]\nlayers = [\"" layers "\"]\n"; frozen = 1 } \
+	  { print }' signoff/hpf.toml > $(ECO_METAL_DIR)/hpf_eco.toml
+	signoff run $(ECO_METAL_DIR)/hpf_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_METAL_DIR)/signoff
+
+# the patch step must refuse what the spares cannot take, and the frozen comparison must see a moved cell
+eco-metal-rejects:
+	tests/eco_metal_rejects.sh $(ECO_BASE) $(ECO_METAL_DIR)/final/hpf.def $(CHECKS_DIR)/rejects/eco_metal
