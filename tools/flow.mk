@@ -337,3 +337,111 @@ $(HANDOFF_SDC): $(VIEWS_DIR)/hpf_%.sdc: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scrip
 $(VIEWS_DIR)/hpf_analog_supply_ir.rst: FORCE
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/analog_supply_ir.py --run $(SIGNOFF_DIR) --output $@
+
+# metal-only change on the spare cells of a released layout
+# The changed RTL is synthesized as the release was, the logic that differs from the released
+# netlist is mapped onto the spare kinds and placed on the nearest free spares, and only the
+# nets whose pins changed are routed again. No cell is added, moved or resized.
+ECO_RTL_DIR :=
+ECO_BASE := $(BUILD_DIR)
+ECO_METAL_DIR := $(BUILD_DIR)/eco_metal
+ECO_SPARE_REACH := 40
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_BASE_RESULTS = $(abspath $(ECO_BASE))/orfs/results/asap7/hpf/base
+ECO_METAL_WORK = $(abspath $(ECO_METAL_DIR))/orfs
+ECO_METAL_RESULTS = $(ECO_METAL_WORK)/results/asap7/hpf/eco_metal
+ECO_METAL_FLOW = $(ORFS) WORK_HOME=$(ECO_METAL_WORK) FLOW_VARIANT=eco_metal
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(1) database, $(2) parasitics, $(3) name of the run
+define eco_metal_timing
+	for mode in func shift; do \
+	  ECO_METAL_MODE=$$mode ECO_METAL_DB=$(1) ECO_METAL_SPEF=$(2) ECO_METAL_PINS='$(ECO_METAL_PINS)' \
+	    $(ECO_METAL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal_timing.tcl RUN_LOG_NAME_STEM=timing_$(3)_$$mode \
+	    > $(ECO_METAL_DIR)/timing/$(3)_$$mode.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/timing/$(3)_$$mode.log; exit 1; }; \
+	  grep '^timing:' $(ECO_METAL_DIR)/timing/$(3)_$$mode.log | sed 's/^timing:/timing: $(3)/'; \
+	done
+endef
+
+# the patch alone: synthesis, the logic that differs, its mapping and the spares it takes
+.PHONY: eco-metal-patch
+eco-metal-patch:
+	test -n "$(ECO_RTL_DIR)" || { echo "eco: name the folder of the changed RTL in ECO_RTL_DIR"; exit 1; }
+	rm -rf $(ECO_METAL_DIR)
+	mkdir -p $(ECO_METAL_DIR)/synth $(ECO_METAL_DIR)/patch
+	$(GATESYN) tools/synth.tcl $(ECO_METAL_DIR)/synth constraints/hpf_func.sdc $(ECO_RTL_FILES) \
+	  > $(ECO_METAL_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/synth/synth.log; exit 1; }
+	python3 scripts/eco_patch.py cone --liberty $(SLOW_LIBERTY) --released $(ECO_BASE)/final/hpf.v \
+	  --changed $(ECO_METAL_DIR)/synth/hpf.v --cone $(ECO_METAL_DIR)/patch/cone.v --ports $(ECO_METAL_DIR)/patch/ports.json \
+	  | tee $(ECO_METAL_DIR)/patch/cone.log
+	$(GATESYN) tools/eco_map.tcl $(ECO_METAL_DIR)/patch/cone.v $(ECO_METAL_DIR)/patch/mapped.v \
+	  > $(ECO_METAL_DIR)/patch/map.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/patch/map.log; exit 1; }
+	python3 scripts/eco_patch.py spares --liberty $(SLOW_LIBERTY) --released $(ECO_BASE)/final/hpf.v \
+	  --def $(ECO_BASE)/final/hpf.def --lef $(CELL_LEFS) --mapped $(ECO_METAL_DIR)/patch/mapped.v \
+	  --ports $(ECO_METAL_DIR)/patch/ports.json --patch $(ECO_METAL_DIR)/patch/patch.tsv --reach $(ECO_SPARE_REACH) \
+	  | tee $(ECO_METAL_DIR)/patch/spares.log
+
+.PHONY: eco-metal
+eco-metal: eco-metal-patch
+	mkdir -p $(ECO_METAL_DIR)/final $(ECO_METAL_RESULTS) $(ECO_METAL_WORK)/logs/asap7/hpf/eco_metal
+	ECO_METAL_INPUT=$(ECO_BASE_RESULTS)/6_final.odb ECO_METAL_PATCH=$(abspath $(ECO_METAL_DIR))/patch/patch.tsv \
+	  ECO_METAL_DIR=$(abspath $(ECO_METAL_DIR)) ECO_METAL_OUTPUT=$(ECO_METAL_RESULTS)/5_route.odb \
+	  $(ECO_METAL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco_metal \
+	  > $(ECO_METAL_DIR)/route.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/route.log; exit 1; }
+	grep '^eco:' $(ECO_METAL_DIR)/route.log
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_METAL_RESULTS)/5_route.sdc
+	$(ECO_METAL_FLOW) do-finish do-gds > $(ECO_METAL_DIR)/finish.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/finish.log; exit 1; }
+	DB=$(ECO_METAL_RESULTS)/6_final.odb DEF=$(ECO_METAL_DIR)/final/hpf.def $(LAYPNR) -exit -no_init -threads $(THREADS) \
+	  flow/write_def.tcl > $(ECO_METAL_DIR)/final/write_def.log 2>&1
+	for kind in odb v gds spef; do cp $(ECO_METAL_RESULTS)/6_final.$$kind $(ECO_METAL_DIR)/final/hpf.$$kind; done
+	$(MAKE) --no-print-directory eco-metal-timing eco-metal-equivalence ECO_RTL_DIR=$(ECO_RTL_DIR) ECO_BASE=$(ECO_BASE) \
+	  ECO_METAL_DIR=$(ECO_METAL_DIR) THREADS=$(THREADS)
+
+# timing of the released and the changed layout, both modes at both corners
+ECO_METAL_PINS = $(shell awk -F'\t' '!/^\#/ && $$1 !~ /^spare_/ {print $$1 "/" $$2}' $(ECO_METAL_DIR)/patch/patch.tsv 2>/dev/null)
+
+.PHONY: eco-metal-timing
+eco-metal-timing:
+	mkdir -p $(ECO_METAL_DIR)/timing
+	$(call eco_metal_timing,$(ECO_BASE_RESULTS)/6_final.odb,$(ECO_BASE_RESULTS)/6_final.spef,released)
+	$(call eco_metal_timing,$(ECO_METAL_RESULTS)/6_final.odb,$(ECO_METAL_RESULTS)/6_final.spef,changed)
+
+# equivalence of the patch with the changed RTL, as for the release
+# The checker finds no relation between the registers of a netlist after the clock tree, whose
+# clock gates have copies, and that of the release fails alike. So the patch is made on the
+# released placed database, connections only, and that netlist is proved as the release's was.
+.PHONY: eco-metal-equivalence
+eco-metal-equivalence:
+	rm -rf $(ECO_METAL_DIR)/eqcheck
+	mkdir -p $(ECO_METAL_DIR)/eqcheck/in
+	ECO_METAL_INPUT=$(ECO_BASE_RESULTS)/3_place.odb ECO_METAL_PATCH=$(ECO_METAL_DIR)/patch/patch.tsv \
+	  ECO_METAL_DIR=$(ECO_METAL_DIR)/eqcheck ECO_METAL_OUTPUT=$(ECO_METAL_DIR)/eqcheck/placed.odb ECO_METAL_ROUTE=0 \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_metal.tcl > $(ECO_METAL_DIR)/eqcheck/patch.log 2>&1 \
+	  || { tail -20 $(ECO_METAL_DIR)/eqcheck/patch.log; exit 1; }
+	DB=$(ECO_METAL_DIR)/eqcheck/placed.odb NETLIST=$(ECO_METAL_DIR)/eqcheck/in/net.v REMOVE_PORTS=scan_out \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_netlist.tcl > $(ECO_METAL_DIR)/eqcheck/netlist.log 2>&1
+	rm $(ECO_METAL_DIR)/eqcheck/placed.odb
+	$(GATESYN) ref --top hpf --blackbox ctrl_pll --remove-port scan_out --threads $(THREADS) \
+	  $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(ECO_METAL_DIR)/eqcheck/in/ref.v $(ECO_RTL_FILES) \
+	  > $(ECO_METAL_DIR)/eqcheck/ref.log 2>&1
+	cp -r $(ECO_METAL_DIR)/synth/stages $(ECO_METAL_DIR)/eqcheck/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'hpf'"; \
+	  echo "verilog_design2_top: 'hpf'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [ring_clk, test_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; } > $(ECO_METAL_DIR)/eqcheck/job.yaml
+	cd $$(realpath $(ECO_METAL_DIR)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(ECO_METAL_DIR)/eqcheck/eqcheck.log
