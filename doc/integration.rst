@@ -345,3 +345,16 @@ flop on them inverts the data it passes on. The chain lengths, the lockup latch
 and the seven flops left off the chains are given in :doc:`spec`, *Scan chains*.
 In the RTL ``scan_out`` is tied low, because the chains are stitched after
 placement, so pattern generation must use the stitched netlist.
+
+Changes after tape-out
+----------------------
+
+A logic fix after tape-out is made in the block's metal layers alone, on the
+spare cells that the layout holds (see :doc:`spec`, *Metal-only changes*).
+The cells, their places, the pins, the outline and the power mesh on M8 and
+M9 stay as released, so the block's abstract and its place in the chip do not
+change. The new GDS differs from the released one in V1 to M7, and on M1 only
+in the via pads of the reconnected pins. The block is delivered again with its
+GDS, netlist, SPEF and constraints, which the chip merges and times in place
+of the released ones. A fix that needs a new register, or changes the logic
+in front of an output port, is not made in the metal layers.

@@ -1526,6 +1526,58 @@ The floorplan check holds the layout to these rules:
 * every spare input is driven by its group's tie cell, and no spare output is
   connected.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A logic fix after tape-out keeps the base layers and the power mesh, and is
+made in the signal layers on the spare cells alone. No cell is added, removed,
+moved or resized, and a spare changes only its connections.
+
+.. list-table:: Layers in a metal-only change
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Layers
+     - Change
+   * - device layers, every cell and its place, taps and fill included
+     - frozen
+   * - M1
+     - frozen, apart from the V1 landing pads on the pins that are
+       connected anew or given up
+   * - V1, M2 to M7, V2 to V6
+     - free for the change
+   * - V7, M8, V8, M9 (power mesh)
+     - frozen
+
+Every spare pin is on M1, and the router reaches it from M2 through a V1 via
+whose lower pad is drawn on M1. A change therefore always adds such pads on M1,
+and M1 takes no wire.
+
+The changed RTL is synthesized as the release was. Both netlists are then
+simulated on the same random values at every register output, macro output
+and input port, and every register input, clock-gate enable, macro input and
+output port whose value differs marks a changed point. From each changed point
+the new logic is followed back until it meets a net of the released netlist
+that carries the same function or its complement, and that logic is mapped
+onto the seven kinds of spare gate. Each gate is placed on the nearest free
+spare of its kind to the centre of the pins it joins, at most 40 um away
+(Manhattan). The changed pins are moved to the new nets, and a gate that is
+left without a load keeps its place and its inputs. Only the nets whose pins
+changed lose their wires, and they are routed again between an incremental
+global route and a detailed route. The layout is then extracted and timed in
+both modes at SS and FF, like the release.
+
+The change is refused when it needs a new register (a spare flop would have
+to join the clock tree and a scan chain), a cell that no group holds, a spare
+beyond the reach, or a new connection at an output port.
+
+A metal-only change is accepted when the released placed netlist with the
+same connections is proved equal to the changed RTL, the final netlist equal
+to the synthesis of the changed RTL, the router leaves no violation and no
+open net, setup and hold are met in both modes at SS and FF, and a comparison
+with the released DEF finds the cells, their places and the layers V7 to M9
+unchanged.
+
 Size
 ----
 
