@@ -22,3 +22,4 @@ eco_f8140db,2026-12-25,f8140db,post-route repair added to the layout of f8140db 
 eco_clean,2026-12-25,b7707b9,post-route repair with no violation (sign-off slack clocks routing),106.2,0.0,3.0,,,,40242,runs/eco_hold_case.rst
 eco_hold_case,2026-12-25,b7707b9,post-route repair on 23 ps of hold uncertainty (stage timing),97.8,0.0,4.2,,0,,40242,runs/eco_hold_case.rst
 block_models,2026-12-25,e48e044,timing models against the flat timing (func and shift at SS TT FF),100.1,0.0,0.4,,,,,runs/block_models.rst
+eco_metal_trial,2026-12-26,c739199,metal-only change on the release layout (sign-off frozen routing equiv slack drc lvs),125.5,0.0,2.5,,0,,40242,runs/eco_metal_trial.rst
