@@ -151,7 +151,7 @@ the sign-off comparison freezes V7 to M9.
      - 48,876
 
 The released figures come from the sign-off run of the same layout in the main
-build. The stage timing is the layout tool's own extraction, in one session for
+build. The stage timing is the layout tool's own extraction, in one run for
 each mode with both corners.
 
 Rejects
