@@ -281,3 +281,151 @@ Changes of the architecture
        hits by first-sighting survivors), passed. The proof
        ``ct_bank_halving`` assumes the halving threshold changes only at the
        epoch end.
+
+Findings on the routed block
+----------------------------
+
+The signed-off block of run ``release`` was read again for what a production
+block still lacked and for what its records did not show. Each finding has its
+run or test, named in the run table. ``release-1.0`` is the whole sign-off of
+release 1.0 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The flow had no stage after detailed routing. A residual setup or hold
+       miss, such as the -0.2 ps of hold at FF that the sign-off command read
+       on a layout after the PLL views changed, needed another full place and
+       route.
+     - medium
+     - A post-route repair stage times the routed database in both modes at
+       SS and FF with per-corner parasitics, repairs setup and hold, and
+       routes again only the nets whose pins changed. It runs in every build
+       and leaves a clean database unchanged, byte for byte.
+     - run ``eco_hold_case`` (23 ps of hold uncertainty: 1,373 misses mended,
+       router clean, the repaired copy left unchanged on a second pass), run
+       ``eco_f8140db`` (the real miss mended), passed; every build since logs
+       the stage.
+   * - R2-2
+     - The layout had no spare cells, so a logic fix after tape-out needed new
+       base layers.
+     - medium
+     - 68 spare groups of 12 cells (NAND2, NOR2, INV, BUF, AOI22, AO22, AO21,
+       a scan flop and a tie cell) in every floorplan region, 1.67% of the
+       cells, inputs tied, outputs open, off the clock trees and the scan
+       chains. Every logic cell lies within 22 um of a group of its kind.
+     - floorplan check (spare items, seen to fail with one group removed and
+       with one spare wired), run ``spare_cells``, passed; the metal-only
+       change of run ``eco_metal_trial`` used them.
+   * - R2-3
+     - The specification did not say whether ``ring_clk`` may stop while
+       ``core_clk`` runs, yet the bench stopped it around a core reset. A
+       probe of the RTL found that a core reset that begins and ends within a
+       stop, in the phase after the ring has seen the acknowledge, lets the
+       ring load a statistics copy without synchronization and can leave two
+       handshakes in flight.
+     - medium
+     - The RTL stays as frozen. The specification allows the stop at either
+       level in any phase of both handshakes, and requires at least three
+       ``ring_clk`` edges inside every core reset, a loss of ``LOCK``
+       included. After a broken rule only a core reset with the ring clock
+       running clears the second handshake, because the ring side of the
+       crossing has no reset, so a ring reset does not. This is a limit of
+       the design, and the integration notes put it on the chip's clock
+       control.
+     - bench run ``ring_clock_stop`` (48 stops: six ring-side states, both
+       levels, alone, with a ring reset, a core reset that keeps the rule,
+       and both), with an environment check that fails on a broken rule,
+       passed; the unsafe case is recorded, not tested as legal.
+   * - R2-4
+     - The floorplan check measured the Bloom channel and the first
+       counter-table channel, but not the channel of the third column.
+     - low
+     - It is measured like the others, width and density in each macro row.
+       It has a pair channel's width for half the bank units, so its floor is
+       12.5%. Its north half reads about 24% routed, so part of its width is
+       more than its logic needs; the outline is fixed and the room is left to
+       spare cells and hold buffers.
+     - floorplan check (seen to fail with the columns moved 3 um east), passed
+       on the routed layout of run ``release-1.0``.
+   * - R2-5
+     - The clock check read the skew as the spread of derated late arrivals at
+       one corner, which is not the figure the 80 ps target means.
+     - low
+     - The specification defines the skew as the spread of arrivals over all
+       sinks of the core tree, SRAM clock pins included, at each corner
+       without derates. The check reports it at SS, TT and FF, the spread of
+       both trees in shift beside it, and the worst local skew of timed
+       launch and capture pairs.
+     - clock check at func SS, TT and FF and shift SS and FF (seen to fail on
+       an SRAM branch clocked 75 ps early), run ``clock_skew`` and run
+       ``release-1.0``, passed.
+   * - R2-6
+     - The hand-off had no timing model of the block. The layout tool's model
+       writer relates ports only to clock inputs, and ``core_clk`` starts
+       inside the block, so 1,193 of 1,310 ports had no arc.
+     - high
+     - Models at SS, TT and FF are written from the block's own timing
+       sessions, one a corner, with the ``core_clk`` ports related to
+       ``core_clk_out``, the ring ports to ``ring_clk`` and the scan ports to
+       ``test_clk`` in shift. 1,292 ports are timed.
+     - model check (a wrapper times one instance from the model and compares
+       every port's slack with the flat block's, seen to fail with one arc
+       dropped and with one arc shifted by 40 ps), run ``block_models`` and
+       run ``release-1.0``, passed.
+   * - R2-7
+     - The delivered constraints sourced a script of the sign-off
+       installation, so they could not be read outside this machine.
+     - medium
+     - Each mode's constraints are written by the timer from the final timing
+       session with every value resolved, one file a mode and corner, because
+       the reference register of the port budgets differs by corner.
+     - hand-off constraints check (a fresh session on the hand-off netlist,
+       SPEF and SDC equals the final timing within 1 ps in both modes at SS,
+       TT and FF, seen to fail with one input delay changed), run
+       ``handoff_constraints`` and run ``release-1.0``, passed.
+   * - R2-8
+     - The PLL's timing views gave ``CLKOUT`` and ``LOCK`` no drive, so the
+       first clock stage saw an ideal edge at every corner, and ``REFCLK`` had
+       no period or pulse-width limits.
+     - medium
+     - The views drive ``CLKOUT`` as a BUFx4 and ``LOCK`` as a BUFx2 of the
+       kit at each corner, ``REFCLK`` has a 9.9 ns minimum period and 4.0 ns
+       pulse widths, and the integration notes state the jitter and duty
+       cycle that the uncertainties hold. The lock bound now starts at
+       ``ref_clk`` and passes ``u_pll/LOCK``.
+     - run ``release-1.0`` (insertion within 350 ps at every corner, every
+       timing and constraint check), passed.
+   * - R2-9
+     - The views held ``hpf_ss.spef`` and ``hpf_ff.spef``, which were one
+       extraction under two names.
+     - low
+     - One ``hpf.spef`` is delivered, named for the kit's single RC set, and
+       the integration notes say so.
+     - views check and hand-off constraints check, run ``release-1.0``,
+       passed.
+   * - R2-10
+     - No procedure existed for a change of logic after tape-out.
+     - medium
+     - A scripted metal-only change (``make eco-metal``) finds the changed
+       logic against the released netlist, maps it onto the nearest spare
+       cells of the right kind, routes only the changed nets on V1 and M2 to
+       M7, and times both modes. Cells, M1 wires and V7 to M9 stay frozen. M1
+       gains only the pads of new V1 vias, because every spare pin is on M1.
+     - run ``eco_metal_trial`` (``requests`` counted only while sampling is
+       enabled, in a copy of the RTL: two spare gates within 9 um, seven nets
+       routed again, router clean, timing met in both modes, the patched
+       placed netlist proved equal to the changed RTL, and the sign-off
+       command's frozen check finding no cell added, removed, resized or
+       moved and V7 to M9 unchanged; seen to fail with one cell moved),
+       passed. The equivalence checker gives no answer on any netlist after
+       the clock tree, so the proof runs on the placed netlist with the same
+       connections, and the final netlist rests on the sign-off command's
+       equivalence check.

@@ -339,7 +339,8 @@ the control draw. The six survivors were two in the configuration crossing,
 one in the guard of the epoch control, two in the way validity before and after
 halving, and one in the halved increment. The runs were then extended (the count walk and the two epoch ends
 in consecutive slots of ``epochs``, and the ring clock stopped around a core
-reset in ``ring_reset``). The bench now catches 30 of 30, and 19 of 20 in
+reset, a case that now belongs to ``ring_clock_stop``). The bench now catches
+30 of 30, and 19 of 20 in
 control logic against a limit of 70%. The survivor inverts the phase on which
 one bank loads its tag register, which then loads a cycle later from a source
 that holds its value for the whole slot, so no port sees a difference. Nothing
