@@ -392,11 +392,20 @@ passes every item.
      - met
      - met
    * - Bloom channel density, south and north halves
-     - 35.2%, 38.1%
+     - 34.2%, 39.8%
      - 25 to 60%
    * - counter-table channel density, south and north halves
-     - 35.0%, 40.2%
+     - 34.9%, 41.9%
      - 25 to 60%
+   * - channel of the third column, south and north halves
+     - 39.3%, 19.7%
+     - 12.5 to 60%
+   * - spare groups, share of the cells, inputs tied, outputs open
+     - 68, 1.94%, all, all
+     - at least one, 1 to 2%, all, all
+   * - worst distance of a gate and of a flop to a spare group of its kind
+     - 19.4 and 19.3 um
+     - at most 22 um
    * - pins on their edge and layer, west pins in the middle band, bus bits
        straight and in order, ring and scan pins east of the bus
      - met
@@ -411,34 +420,49 @@ passes every item.
      - 0
      - 0
    * - flops off the chains
-     - the 4 reset synchronizer flops and 3 first stages
+     - the 4 reset synchronizer flops and 3 first stages, and the spare flops
      - exactly those
    * - routing layers
      - M2 to M7
      - M2 to M7
 
-The channel densities are those of the placed design, before the clock tree and
-hold repair add their buffers. The channel of the third counter-table column is
-not measured. The early sign-off check on the same DEF passes its placement,
-constraint and exception checks, with ideal clocks and no parasitics, and
-placed timing at SS in the functional mode meets every path with 2.7 ps of
-worst setup slack.
+The figures are those of the placed design of release 1.0, before the clock
+tree and hold repair add their buffers. On the routed layout of run
+``release-1.0`` the same check reads 55.0% utilization, channel densities of
+36.3% and 44.6% (Bloom), 37.9% and 47.4% (first counter-table pair) and 44.9%
+and 23.7% (third column), 1.67% spare cells, and no signal wire on M1 or in
+the keep-out. The check is seen to fail on settings that route on M1 and M9,
+on a layout with one spare group removed, on one with a spare's output wired,
+and on one with the memories moved 3 um east. The early sign-off check on the
+placed DEF passes its placement, constraint and exception checks, with ideal
+clocks and no parasitics.
 
 Routed layout and sign-off
 --------------------------
 
-Run ``release`` rebuilt the frozen design from a clean checkout and ran the
-whole sign-off, which passed every check: gate-level simulation of every bench
-run on the synthesized and the final netlist from three random starts and from
-all ones, equivalence of the final netlist with the synthesized one and with the
+Run ``release-1.0`` rebuilt release 1.0 from a clean checkout and ran the whole
+sign-off, which passed every check: gate-level simulation of every bench run on
+the synthesized and the final netlist from three random starts and from all
+ones, equivalence of the final netlist with the synthesized one and with the
 RTL, clock-domain crossings, slack in both modes at SS, TT and FF, clock,
-electrical and constraint checks, routing, DRC, LVS, the power grid and the
-static drop. The project's own checks of the routed layout passed in the same
-run (scan shift through all eight chains with ``EN`` held, the four-state
-simulation from X, the SLVT share, clock insertion, skew and ``core_clk_out``
-latency, the analog-supply drop, and the floorplan, scan, layer and keep-out
-check), and each failed on its bad input. The figures are in the release
-record of the run table.
+electrical and constraint checks, routing, DRC, LVS, the power grid, the static
+drop, the outline goals and the record of ``runs/signoff.csv``. The project's
+own checks of the routed layout passed in the same run: scan shift through all
+eight chains with ``EN`` held, the four-state simulation from X, the SLVT
+share, the clock check at func SS, TT and FF and shift SS and FF (insertion,
+skew without derates, ``core_clk_out`` latency, the spread of both trees in
+shift and the local skew of timed pairs), the analog-supply drop, and the
+floorplan, scan, spare-cell, layer and keep-out check. Each own check fails on
+its bad input under ``make own-checks-rejects``, which also runs the
+post-route repair on a copy of the layout with 15 ps more hold uncertainty and
+requires it to mend every miss with clean routing.
+
+The post-route repair runs in every build. On release 1.0 it found no setup or
+hold violation in either mode at SS or FF and passed the database through
+unchanged. ``make handoff`` writes the views and checks them: the timing
+models against the flat block's timing in both modes at SS, TT and FF, and the
+delivered constraints against the final timing within 1 ps. The figures are in
+the record of the run, ``runs/release_1_0.rst``.
 
 Not run
 -------
@@ -448,7 +472,12 @@ Not run
   timing, and capture patterns are not simulated.
 * The DRC deck ran on 87 of the die's 432 windows, as the sign-off command
   chooses them.
-* The channel of the third counter-table column is not measured by the
-  floorplan check.
-* The block's timing models for the hand-off are not made (see the integration
-  notes).
+* The equivalence checker gives no answer on netlists after the clock tree,
+  so its proof covers the placed netlist, and the final netlist is proved
+  equal to the synthesized one by the sign-off command alone.
+* The post-route repair times the layout in the flow's own extraction, which
+  differs from the sign-off command's by a few picoseconds, and it does not run
+  at TT.
+* The bench cannot show a torn statistics copy, which needs delays, so the rule
+  on core resets during a stopped ring clock is held by an environment check of
+  the stimulus, not by its effect.
