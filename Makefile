@@ -97,7 +97,7 @@ formal:
 	$(MAKE) -C formal -j1 BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/formal
 
 # the floorplan check must fail on a known bad input
-check-floorplan-rejects:
+check-floorplan-rejects: $(PLACE_DEF)
 	tests/check_floorplan_rejects.sh
 
 # own checks and the whole sign-off
