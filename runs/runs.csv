@@ -23,3 +23,6 @@ eco_clean,2026-12-25,b7707b9,post-route repair with no violation (sign-off slack
 eco_hold_case,2026-12-25,b7707b9,post-route repair on 23 ps of hold uncertainty (stage timing),97.8,0.0,4.2,,0,,40242,runs/eco_hold_case.rst
 block_models,2026-12-25,e48e044,timing models against the flat timing (func and shift at SS TT FF),100.1,0.0,0.4,,,,,runs/block_models.rst
 eco_metal_trial,2026-12-26,c739199,metal-only change on the release layout (sign-off frozen routing equiv slack drc lvs),125.5,0.0,2.5,,0,,40242,runs/eco_metal_trial.rst
+closure_record,2026-12-26,cd383d3,sign-off with --record on the main build (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst
+release-1.0-bars,2026-12-26,ae76cb1,sign-off with --release on the main build (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst
+release-1.0,2026-12-26,3a244d8,sign-off from a clean checkout (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst

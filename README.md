@@ -7,77 +7,129 @@ set-associative counter table that halves at every epoch end, and reports each p
 whose count reaches a programmable threshold to the migration engine. It is one flat
 hardened block, `hpf`, in ASAP7 at 1.0 GHz, with 15 SRAM macros, a FIFO macro and
 the controller-clock PLL as a black box. The specification is `doc/spec.rst`, the
-ports and registers are in `doc/interface.rst`.
+ports and registers are in `doc/interface.rst`, and the chip's side is in
+`doc/integration.rst`.
 
 ![routed layout](runs/hpf_routed.png)
 
-The picture is the routed layout of run `release` (commit 7676176), wiring on
+The picture is the routed layout of release 1.0 (run `release-1.0`), wiring on
 M5 to M7: the read-return bus runs north to south over the macro columns, the
 front end, FIFO and second bus station sit in the middle band, and the PLL with
 its keep-out stands in the north-east corner (the empty box at the top right).
-`runs/hpf_placed.png` shows the placed cells and macro outlines.
 
-## Targets and results
+## Release 1.0
 
-The block is **signed off**: a clean checkout of commit 7676176 rebuilt to GDS
-and gave SIGNOFF PASS, and every one of the project's own checks passed in the
-same run (`runs/signoff_release.rst`). Every figure below comes from that run
-unless the row names another.
+Release 1.0 is commit 3a244d8. A clean checkout of it, built by `make signoff`
+as below with an empty home folder, gave SIGNOFF PASS in both modes at SS, TT and
+FF, and every one of the project's own checks passed in the same run (run
+`release-1.0`, `runs/release_1_0.rst`). On the same layout the sign-off command's
+release bars passed (run `release-1.0-bars`), and `make handoff` wrote the views
+and passed the views, model and hand-off constraints checks. Every figure below
+comes from run `release-1.0` unless the row names another.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz | +93.3 ps func, +113.9 ps shift |
-| Hold at SS and FF, 8 ps uncertainty | 0 | +6.7 ps (FF), +17.9 ps (shift SS) |
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz | +125.0 ps func, +177.0 ps shift |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.5 ps func FF, +9.1 ps func TT, +13.7 ps func SS, +6.3 ps shift FF |
 | Throughput | at most 2.0 cycles per sampled page | 2.0 (bench `test=workload`) |
 | Promotion latency | at most 20 cycles | 14 (bench `test=workload`) |
-| Size | about 48,000 cells | 37,654 synthesized, 48,524 placed and routed |
-| Counter-table banks | 6 to 8, nearest 48,000 | 6 (`runs/synth_bank_count.rst`) |
-| Outline | 1.4 taller than wide, 52% | core 169.56 x 237.33 um (1.400) at 52.0% from the freeze netlist, 54.8% routed |
-| Clock insertion from `u_pll/CLKOUT` | at most 350 ps | 305.8 ps (SS), 190.1 ps (FF) |
-| Clock skew, SRAM clock pins included | at most 80 ps | 39.3 ps (SS), 27.2 ps (FF) |
-| `u_pll/CLKOUT` to `core_clk_out` | at most 150 ps | 41.3 ps (SS) |
-| Static drop, core rails | 2.5% | 1.59% VDD, 2.05% VSS |
+| Size | about 48,000 cells | 37,638 synthesized, 48,860 placed and routed (816 of them spare) |
+| Outline | die 41,120 to 41,130 um2, 1.39 to 1.41 taller than wide | die 171.72 x 239.49 um, 41,125 um2, 1.395; core 1.400 at 52.0% from the freeze netlist, 55.0% routed |
+| Clock insertion from `u_pll/CLKOUT` | at most 350 ps | 282.5 ps (SS), 213.9 ps (TT), 175.9 ps (FF) |
+| Clock skew, all sinks of the core tree, without derates | at most 80 ps | 26.9 ps (SS), 22.9 ps (TT), 22.5 ps (FF) |
+| `u_pll/CLKOUT` to `core_clk_out` | at most 150 ps | 29.1 ps (SS) |
+| Static drop, core rails | 2.5% | 1.59% VDD, 2.04% VSS |
 | Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`doc/analog_supply_ir.rst`) |
-| SLVT share | at most 32% | 1.2% |
+| SLVT share | at most 32% | 1.9% |
+| Spare cells | 1 to 2% of the cells, every logic cell within 22 um of a group | 68 groups, 1.67%, worst 19.4 um |
 | PLL keep-out | no cell, no M1 to M5 shape within 5 um | 0 cells, 0 shapes |
 | Signal layers | M1 to M7 | M2 to M7 |
 | DRC, LVS, routing | clean | clean (deck on 87 of 432 windows) |
-| Power in the workload | | 85.9 mW |
+| Timing models against the flat block | 3 ps and 0.6 ps per fF of input net | pass, func and shift at SS, TT and FF (`make handoff`) |
+| Hand-off constraints against the final timing | 1 ps | equal within 0.1 ps in both modes at SS, TT and FF; 2.8 ps of hold at func FF in the views against 2.5 ps in sign-off |
+| Power in the workload | | 85.6 mW |
+
+## Hand-off
+
+`make handoff` writes the views into `build/views` and checks them. The
+integration notes describe each view and how the chip uses it.
+
+| View | File | Made by |
+|---|---|---|
+| layout | `hpf.gds` | the flow's merge of the final database |
+| abstract | `hpf.lef` | the layout tool's abstract of the final layout |
+| netlist | `hpf.v` | the final database, scan chains stitched |
+| parasitics | `hpf.spef` | the flow's extraction with the kit's single RC set |
+| timing models | `hpf_ss.lib`, `hpf_tt.lib`, `hpf_ff.lib` | the block's own timing sessions, one a mode and corner (`scripts/block_model.tcl`, `scripts/write_block_model.py`) |
+| constraints | `hpf_func_{ss,tt,ff}.sdc`, `hpf_shift_{ss,tt,ff}.sdc` | the timer, from the project's constraints on the final layout, every value resolved |
+| analog-supply IR report | `hpf_analog_supply_ir.rst` | the drop analysis of the sign-off run (`scripts/analog_supply_ir.py`) |
+| PLL abstract and models | `views/ctrl_pll.lef`, `views/ctrl_pll_{ss,tt,ff}.lib` | committed; the Liberty is generated by `scripts/pll_views.py` |
 
 ## Use
 
 The test command is `make test`: the sign-off command's lock, design, bench,
 coverage and mutant checks. `make signoff` rebuilds every result from the
-committed files into `build/` (synthesis, floorplan, scan insertion, placement,
-clock trees, routing and the GDS merge, about four minutes on 8 threads), runs
-the whole sign-off and then the project's own checks (`make own-checks`), in
-about 16 minutes. `make views` writes the hand-off views into `build/views`,
-`make formal` runs the proofs of the bank units, and `make own-checks-rejects`
-shows every own check failing on its bad input. CI runs `.ci/run`, which calls
-`make test` and the flow through placement with the equivalence check, the
-sign-off command's early checks and the floorplan and scan check.
+committed files into `build/` (synthesis, floorplan, scan insertion, spare
+cells, placement, clock trees, routing, the post-route repair and the GDS
+merge, about three minutes on 8 threads), runs the whole sign-off and then the
+project's own checks (`make own-checks`), in about 25 minutes. `make handoff`
+writes and checks the views (47 minutes on 4 threads), `make formal` runs
+the proofs of the bank units, `make own-checks-rejects` shows every own check
+failing on its bad input, and `make eco-metal` carries a changed RTL onto the
+spare cells as a metal-only change (`doc/spec.rst`, *Metal-only changes*).
+CI runs `.ci/run`, which calls `make test` and the flow through placement with
+the equivalence check, the sign-off command's early checks and the floorplan
+and scan check.
 
 The project needs the machine's `signoff` command (sign-off), the open tools of
-OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys with Z3, and
-the team's synthesis, layout, simulation and equivalence tools, whose versions,
-options and the steps each runs are in [tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts with its ASAP7 platform, OpenSTA, Verilator, SymbiYosys
+with Z3, and the team's synthesis, layout, simulation and equivalence tools,
+whose versions, options and the steps each runs are in
+[tools/README.rst](tools/README.rst).
 
 ## Status
 
-RTL freeze is declared: the outline above is fixed from the netlist of the
-freeze (RTL of commit 9bb309f), and a later change of the RTL needs a reason
-from a report, a review or a failing test.
+RTL freeze holds: the outline is fixed from the netlist of the freeze (RTL of
+commit 9bb309f), and the RTL has not changed since. The review findings and
+their covering runs are in `doc/design_review.rst`, and `runs/` holds the run
+table (`runs/runs.csv`) and a record of each run that decided something.
 
-Open: the block's Liberty timing models for the hand-off. `make views` writes
-the GDS, abstract, netlist, SPEF and constraints, but refuses the timing models,
-which time none of the `core_clk` ports because the clock starts inside the
-block (see `doc/integration.rst`). The clock tree has no designed trunk (the
-tree builder met the targets alone), and the tree builder puts one buffer after
-each clock gate, so the gates are not the last stage before their registers.
-The sign-off drop analysis adds the specified macro powers to the macros'
-Liberty power, about four times the specified macro load, and the grid was
-held to the limit under that load. `signoff/pending` holds one row of the
-project's own: the planned size in the locked limits is 96,000 cells, twice the
-48,000 of the requirements, so the sign-off size check is looser than they ask;
-the design meets the tighter figure too. `runs/` holds the run table
-(`runs/runs.csv`) and a record of each run that decided something.
+Closed since the first sign-off: the post-route repair stage, spare cells with
+the metal-only change procedure (tried in run `eco_metal_trial`), the block's
+timing models and their check, stand-alone constraints, one SPEF, the PLL's
+output drive, the analog-supply report as a view, the skew as the
+specification defines it, the third channel in the floorplan check, and the
+rule for stopping `ring_clk`.
+
+Open and known weaknesses:
+
+- A core reset that begins and ends while `ring_clk` is stopped can tear the
+  first statistics copy and leave two handshakes in flight until a core reset
+  with the ring clock running. The RTL is not changed. The specification and
+  the integration notes forbid it (at least three `ring_clk` edges inside every
+  core reset), and the bench holds its stimulus to that rule.
+- Hold at FF has 2.5 ps of margin. A chip-level flat timing of a block may read
+  hold some picoseconds worse than the block alone, and the post-route repair
+  mends only what misses in the flow's own extraction.
+- The timing models put each input net's whole capacitance at its pin, so on
+  the long `rbus_in` nets they are up to about 10 ps pessimistic for setup and
+  optimistic for hold at SS. The check's tolerance holds this, and the
+  integration notes state it.
+- The equivalence checker gives no answer on netlists after the clock tree, so
+  it proves the placed netlist (and the placed netlist of a metal-only change),
+  and the final netlist rests on the sign-off command's equivalence check.
+- The clock tree has no designed M7/M6 trunk (the tree builder met the targets
+  alone), and the tree builder puts one buffer after each clock gate, so the
+  gates are not the last stage before their registers.
+- The north half of the third counter-table channel is at about 24% density,
+  wider than its two bank units need. The outline is fixed.
+- The DRC deck ran on 87 of the die's 432 windows, as the sign-off command
+  samples them.
+
+Limits that differ from the requirements: the locked planned size is 96,000
+cells, twice the requirements' 48,000 (row `size_limit` of `signoff/pending`,
+the project's own; the design meets the tighter figure). The sign-off drop
+analysis adds the specified macro powers to the macros' Liberty power, about
+four times the specified macro load, and the grid meets 2.5% under that load.
+The requirements count 17 SRAM macros at 8 counter-table banks; at the chosen 6
+banks the block has 15 SRAM macros and the FIFO.
