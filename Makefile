@@ -102,3 +102,4 @@ check-floorplan-rejects: $(PLACE_DEF)
 
 # own checks and the whole sign-off
 include checks.mk
+include eco.mk

@@ -1,12 +1,30 @@
 #!/usr/bin/env python3
-"""Write design.json from the RTL folder and the bench's run list."""
+"""Write design.json from the RTL folder and the bench's run list.
+
+With --source, the RTL and bench are those of a changed copy (rtl/ and tb/ under that folder,
+inside the project), and the file is written where --out says.
+"""
+import argparse
 import json
+import os
 import pathlib
 
 root = pathlib.Path(__file__).resolve().parent.parent
-packages = ["rtl/hpf_pkg.sv", "rtl/hpf_hash_pkg.sv"]
-rtl = packages + sorted(str(p.relative_to(root)) for p in (root / "rtl").glob("*.sv") if str(p.relative_to(root)) not in packages)
-runs = [line.split("#")[0].strip() for line in (root / "tb" / "runs.txt").read_text().splitlines()]
+parser = argparse.ArgumentParser()
+parser.add_argument("--source", default=".")
+parser.add_argument("--out", default="design.json")
+arguments = parser.parse_args()
+source = pathlib.Path(os.path.normpath(root / arguments.source))
+prefix = source.relative_to(root)
+
+
+def name(path):
+    return str(prefix / path.relative_to(source))
+
+
+packages = [name(source / "rtl" / "hpf_pkg.sv"), name(source / "rtl" / "hpf_hash_pkg.sv")]
+rtl = packages + sorted(name(p) for p in (source / "rtl").glob("*.sv") if name(p) not in packages)
+runs = [line.split("#")[0].strip() for line in (source / "tb" / "runs.txt").read_text().splitlines()]
 design = {
     "top": "hpf",
     "files": rtl,
@@ -20,8 +38,8 @@ design = {
     "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
     "bench": {
         "top": "hpf_tb",
-        "files": sorted(str(p.relative_to(root)) for p in (root / "tb").glob("*.sv") if p.name.endswith("_pkg.sv"))
-        + sorted(str(p.relative_to(root)) for p in (root / "tb").glob("*.sv") if not p.name.endswith("_pkg.sv")),
+        "files": sorted(name(p) for p in (source / "tb").glob("*.sv") if p.name.endswith("_pkg.sv"))
+        + sorted(name(p) for p in (source / "tb").glob("*.sv") if not p.name.endswith("_pkg.sv")),
         "inc": [],
         "data": [],
         "seconds": 40,
@@ -29,11 +47,11 @@ design = {
         "plusargs": [run for run in runs if run],
     },
     "spec": "doc/spec.rst",
-    "model": "tb/hpf_model_pkg.sv",
+    "model": name(source / "tb" / "hpf_model_pkg.sv"),
     "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46", "ctrl_pll"],
     "platform": "asap7",
     "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpf_func.sdc"]},
     "goal": {"figure": "bench_cycles_per_page", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }
-(root / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+(root / arguments.out).write_text(json.dumps(design, indent=2) + "\n")
