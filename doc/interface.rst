@@ -180,9 +180,10 @@ Ports
      - 1
      -
      - south
-     - may stop in functional mode, but must give at least three rising edges
-       within every core reset (see :doc:`spec`, *Resets while ring_clk is
-       stopped*)
+     - may stop in functional mode at either level and in any phase (see
+       :doc:`spec`, *Configuration crossing*); release 1.0 needs at least
+       three rising edges within every core reset (see :doc:`spec`, *Resets
+       while ring_clk is stopped*)
      - register ring clock, asynchronous to ``core_clk`` (see :doc:`spec`,
        *Clocking*)
    * - ``ring_rst_n``
@@ -543,7 +544,13 @@ Where requests meet
        first edge is still handled.
    * - A core reset, or a loss of ``LOCK``, that begins and ends within one
        stop of ``ring_clk``
-     - Not allowed, and a limit of the design. The first statistics copy after
-       the restart can be torn, and two handshakes can stay in flight until a
-       core reset with ``ring_clk`` running. Statistics cannot be trusted until
-       then (see :doc:`spec`, *Resets while ring_clk is stopped*).
+     - The core runs on the reset values of the configuration (sampling off)
+       until the ring has seen its crossing reset after the restart. The
+       transfer in flight completes once or is withdrawn, no copy is torn, and
+       the next configuration load comes within the bound of :doc:`spec`,
+       *Configuration crossing*, counted from the restart. In release 1.0 this
+       is not allowed (see :doc:`spec`, *Resets while ring_clk is stopped*).
+   * - A register access in the first ``ring_clk`` cycle after a core reset
+     - A read returns counts taken before the reset until the first handshake
+       after the crossing reset has loaded new ones, and a write is in use in
+       the core after that handshake.

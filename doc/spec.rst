@@ -419,7 +419,8 @@ the PLL directly and does not cross.
 * On the ring side, ``req`` follows the inverse of the synchronized ``ack``.
   At the edge at which ``req`` rises it takes a copy of every configuration
   register, and it holds the copy until ``req`` next rises. At the edge at which
-  ``req`` falls it loads its statistics copy from the core's snapshot.
+  ``req`` falls on the synchronized ``ack`` it loads its statistics copy from
+  the core's snapshot.
 * On the core side, when the synchronized ``req`` is high and ``ack`` is low,
   one edge loads the configuration copy, takes a snapshot of every statistic and
   raises ``ack``. ``ack`` falls when the synchronized ``req`` is low. The
@@ -429,6 +430,49 @@ the PLL directly and does not cross.
 side has no reset, so a ring reset does not interrupt the handshake, and the
 reset values of the ring registers reach the core by the next copies. A
 handshake starts every six ``ring_clk`` cycles (30 ns).
+
+The core side has a reset of its own, the crossing reset
+(``u_crossing_core.crossing_reset_q``). Every core reset sets it, and it stays
+set after the core domain has left its reset until the core sees that the ring
+has seen it. It reaches the ring through a synchronizer of two flops
+(``u_crossing_ring.u_reset_sync``), whose output returns to the core through
+another (``u_crossing_core.u_seen_sync``).
+
+* While the crossing reset is set, ``ack`` is low and the core loads nothing.
+  It ends at the first core edge after the core domain's release at which the
+  returned crossing reset is high and the synchronized ``req`` is low.
+* While the ring sees the crossing reset, ``req`` is low and the ring loads
+  nothing. When it no longer sees it, the next handshake starts with ``req``
+  rising and a fresh copy of the configuration registers.
+
+A core reset therefore never moves ``ack`` before the ring has seen the reset,
+whether or not ``ring_clk`` runs. A transfer in flight when the crossing reset
+is set ends in one of two ways, and neither repeats a load or tears a copy.
+
+.. list-table:: Transfer in flight at a core reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State seen by the ring
+     - Outcome
+   * - ``req`` high and the synchronized ``ack`` high
+     - The ring completes the transfer with one statistics load, of the
+       snapshot that the core took before its reset, and then holds ``req``
+       low.
+   * - ``req`` high and the synchronized ``ack`` low
+     - ``req`` is withdrawn. It falls with no statistics load, and the ring's
+       statistics copy keeps the previous snapshot. A configuration load that
+       the core made for it is undone by the core reset.
+   * - ``req`` low
+     - ``req`` stays low until the ring no longer sees the crossing reset.
+
+Every statistics load of the ring follows exactly one core load, of a snapshot
+that has been stable for the synchronizer delay, and the core loads at most once
+while ``req`` is high. With ``ring_clk`` running, the first configuration load
+after a core reset comes at most 10 ``ring_clk`` cycles after the later of the
+release edge and the restart of a stopped ``ring_clk``. The crossing reset, its
+two synchronizers and the ring's use of it are the change of release 1.1.
+Release 1.0 has none of them (see `Resets while ring_clk is stopped`_).
 
 A register written during a handshake is taken by the next one. The bounds that
 verification checks count only the cycles in which ``ring_clk`` runs:
@@ -457,12 +501,12 @@ The clock gates of the ring side are enabled from ring flops only, and the ring
 clock mux switches only with ``test_mode``, so a stop at either level passes no
 partial pulse.
 
-A core reset holds ``ack`` low, so the handshake stops with ``req`` high until
-the core domain is out of reset. Meanwhile reads return the last snapshot taken
-before the reset, and writes are taken by the first handshake after the release,
-within the bound counted from the release edge. Counts taken after the reset
-reach the ring within about 16 ns of the release edge. A core reset needs
-``ring_clk`` edges inside it (see `Resets while ring_clk is stopped`_).
+A core reset holds ``ack`` low through the crossing reset, so the handshake
+stops with ``req`` low until the crossing reset has ended. Meanwhile reads
+return the last snapshot that the ring loaded, and writes are taken by the first
+handshake after the crossing reset, within the bound counted from the release
+edge. A core reset may begin and end anywhere in a stop of ``ring_clk`` (see
+`Resets while ring_clk is stopped`_).
 
 Epochs
 ------
@@ -663,8 +707,9 @@ counts and the epoch parity. It sets every Bloom clear bit and starts the
 initial pass after the release. ``snoop_ready`` and ``promo_valid`` are low from the asserting
 edge, and promotions still in the FIFO are lost. The core configuration copy
 returns to the reset values of the registers until the first handshake after the
-release loads it. The ring registers, the ring node and the read-return bus are
-not affected.
+release loads it, which waits for the crossing reset to end (see `Configuration
+crossing`_). The ring registers, the ring node and the read-return bus are not
+affected.
 
 A ring reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -686,14 +731,13 @@ handshake runs through a ring reset, so after a core reset ``snoop_ready`` can
 rise while the ring domain is still in reset, with the reset values of the ring
 registers in the core's copy (sampling off).
 
-The first configuration load after a core reset needs ``req`` high. ``ack``
-falls one core cycle after the asserting edge, and the ring raises ``req`` at
-the third ``ring_clk`` edge after that at the latest and holds it while the core
-domain is in reset. After a core reset of the minimum length with ``ring_clk``
-running, the core therefore loads the copy that the ring took during the reset
-at its first working edge, whether or not ``ring_clk`` still runs, and
-``snoop_ready`` follows the initial pass. If ``req`` is still low at the
-release, the load waits for ``ring_clk``.
+The first configuration load after a core reset waits for the crossing reset to
+end, which needs ``ring_clk`` edges after the core reset has asserted. With
+``ring_clk`` running, it comes within the bound of `Configuration crossing`_
+counted from the release edge, and ``snoop_ready`` rises once that load and the
+initial pass are both done. If ``ring_clk`` is stopped at the release, the core
+runs on the reset values of the configuration (sampling off) and the load waits
+for the restart.
 
 Resets while ring_clk is stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,26 +754,31 @@ reset values, which reach the core within the bound of `Configuration
 crossing`_ counted from the release edge. The crossing and its statistics copy
 have no reset and are not affected.
 
-A core reset must not begin and end within one stop of ``ring_clk``. The clock
-must give at least three rising edges between the edge at which the core
-domain's reset asserts and its release edge. A loss of ``LOCK`` is a core reset
-and falls under the same rule. A core reset may therefore begin during a stop
-if the clock restarts in time, and it may end during a stop if the three edges
-came before. A core reset of the minimum length with ``ring_clk`` running always
-meets the rule.
+A core reset, or a loss of ``LOCK``, may begin and end anywhere in a stop of
+``ring_clk``, in any phase of either handshake and at either level of the
+clock. The core domain resets and is released as usual on ``core_clk``, and then
+runs on the reset values of the configuration (sampling off), because its
+crossing reset stays set until the ring has seen it. After the restart the ring
+sees the crossing reset at the second or third edge, completes or withdraws the
+transfer in flight as `Configuration crossing`_ describes, and the next
+handshake starts within the bound given there, counted from the restart. The
+same holds for a core reset that ends at the restart edge or after it, and for
+one that begins during a stop and ends with the clock running.
 
-This is a limit of the design. The ring side of the crossing has no reset, and
-it must see ``ack`` low through its synchronizer during every core reset. If the
-rule is broken while the ring's ``ack`` synchronizer holds ``ack`` high and
-``req`` is still high, the core drops ``ack`` in reset and raises it again at its
-first load, and the ring never sees it low. After the restart the ring loads its
-statistics copy on the old ``ack`` with no synchronizer delay, so that copy can
-be torn. Two handshakes can then stay in flight, with a statistics load every
-two ``ring_clk`` cycles and no synchronizer margin on any of them. Only a core
-reset with ``ring_clk`` running clears this, and statistics must not be trusted
-until then. A ring reset does not clear it, because it does not reach the
-crossing. The phase of the crossing cannot be seen from outside the block, so
-the chip's clock control must keep the rule in every phase.
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0 has no crossing reset. A core reset drives ``ack`` low at its
+asserting edge and raises it again at the core's first load after the release,
+and the ring side must see ``ack`` low through its synchronizer during every
+core reset. If a core reset begins and ends within one stop while the ring's
+``ack`` synchronizer holds ``ack`` high and ``req`` is high, the ring never sees
+``ack`` low. After the restart it loads its statistics copy on the old ``ack``
+with no synchronizer delay, so that copy can be torn, and two handshakes can
+stay in flight until a core reset with ``ring_clk`` running. Release 1.0
+therefore requires at least three rising edges of ``ring_clk`` between the
+asserting and release edges of every core reset, a loss of ``LOCK`` included.
+This rule is a limit of release 1.0 only.
 
 PLL enable and lock
 ~~~~~~~~~~~~~~~~~~~
@@ -800,9 +849,15 @@ is odd. Lockup latches do not invert.
      - 1
      - as above
 
-These seven are the only flops off the chains. The two plain flops of each reset
-synchronizer and the second stage of each crossing synchronizer are on the
-chains.
+These seven are the only flops off the chains in release 1.0. The two plain
+flops of each reset synchronizer and the second stage of each crossing
+synchronizer are on the chains.
+
+Release 1.1 adds the five flops of the crossing reset (``crossing_reset_q`` and
+the two synchronizers ``u_crossing_ring.u_reset_sync`` and
+``u_crossing_core.u_seen_sync``). They are spare flops joined to the clock trees
+by the metal-only change, and they stay off the chains, so that the chains and
+the test patterns of release 1.0 stay valid. Scan does not test them.
 
 Clocking
 --------
