@@ -31,11 +31,19 @@ check-floorplan: $(PLACE_DEF)
 	openroad -python -exit scripts/check_floorplan.py --design $(PLACE_DEF) $(addprefix --lef ,$(PLACE_LEFS)) \
 	  --settings flow/config.mk
 
-# picture of the routed layout
-runs/hpf_routed.png: $(FINAL_GDS) scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ M5,M6,M7
+# pictures of the routed layout: the floorplan shown in the README, and the wiring on M5 to M7
+# PICTURE_DEF=FILE draws another layout. The final DEF has no rule of its own, so
+# the merged GDS, written in the same step, stands for it.
+PICTURE_DEF := $(FINAL_DEF)
+PICTURE_SOURCE := $(if $(filter $(FINAL_DEF),$(PICTURE_DEF)),$(FINAL_GDS),$(PICTURE_DEF))
 
-picture: runs/hpf_routed.png
+doc/hpf_layout.png: $(PICTURE_SOURCE) scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PLACE_LEFS)) --output $@
+
+runs/hpf_routed.png: $(PICTURE_SOURCE) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) $@ M5,M6,M7
+
+picture: doc/hpf_layout.png runs/hpf_routed.png
 
 test:
 	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test
