@@ -9,10 +9,10 @@ programmable threshold to the migration engine. The expander has two channels,
 so the chip holds two instances of the block.
 
 The block is one flat hardened level, ``hpf`` (top module ``hpf``), in ASAP7 at
-1.0 GHz. It holds 15 SRAM macros, the controller-clock PLL as a black box, and
-the standard cells counted in `Size`_. The read-return bus of
-the DRAM controller crosses it through two pipeline stations that belong to the
-controller's data path. Ports and registers are specified in :doc:`interface`,
+1.0 GHz. It holds 15 memory macros (14 SRAMs and the FIFO's register file),
+the controller-clock PLL as a black box, and the standard cells counted in
+`Size`_. The read-return bus of the DRAM controller crosses it through two
+pipeline stations that belong to the controller's data path. Ports and registers are specified in :doc:`interface`,
 and the chip-level requirements in :doc:`integration`.
 
 Design

@@ -5,7 +5,7 @@ memory-expander controller. It samples the host request stream, tracks pages see
 at least twice in an epoch in two Bloom stages, counts them in a six-bank
 set-associative counter table that halves at every epoch end, and reports each page
 whose count reaches a programmable threshold to the migration engine. It is one flat
-hardened block, `hpf`, in ASAP7 at 1.0 GHz, with 15 SRAM macros, a FIFO macro and
+hardened block, `hpf`, in ASAP7 at 1.0 GHz, with 14 SRAM macros, a FIFO register-file macro and
 the controller-clock PLL as a black box. The specification is `doc/spec.rst`, the
 ports and registers are in `doc/interface.rst`, and the chip's side is in
 `doc/integration.rst`.
@@ -136,4 +136,4 @@ the project's own; the design meets the tighter figure). The sign-off drop
 analysis adds the specified macro powers to the macros' Liberty power, about
 four times the specified macro load, and the grid meets 2.5% under that load.
 The requirements count 17 SRAM macros at 8 counter-table banks; at the chosen 6
-banks the block has 15 SRAM macros and the FIFO.
+banks the block has 14 SRAM macros and the FIFO's register file, 15 memory macros in all.
