@@ -432,22 +432,33 @@ reset values of the ring registers reach the core by the next copies. A
 handshake starts every six ``ring_clk`` cycles (30 ns).
 
 The core side has a reset of its own, the crossing reset
-(``u_crossing_core.crossing_reset_q``). Every core reset sets it, and it stays
-set after the core domain has left its reset until the core sees that the ring
-has seen it. It reaches the ring through a synchronizer of two flops
-(``u_crossing_ring.u_reset_sync``), whose output returns to the core through
-another (``u_crossing_core.u_seen_sync``).
+(``u_crossing_core.crossing_reset_q``), and a pending state
+(``u_crossing_core.reset_pending_q``) that every core reset sets. The crossing
+reset reaches the ring through a synchronizer of two flops
+(``u_crossing_ring.u_reset_sync``), and the ring answers it with
+``u_crossing_ring.seen_q``, which returns to the core through another
+(``u_crossing_core.u_seen_sync``). The two form a four-phase handshake of their
+own, which no reset interrupts.
 
-* While the crossing reset is set, ``ack`` is low and the core loads nothing.
-  It ends at the first core edge after the core domain's release at which the
-  returned crossing reset is high and the synchronized ``req`` is low.
+* While the core is pending, ``ack`` is low and the core loads nothing. The
+  crossing reset rises when the core is pending and sees the answer low. It
+  falls, and the pending state ends, at the first core edge outside the core
+  domain's reset at which the answer is high and the synchronized ``req`` is
+  low.
 * While the ring sees the crossing reset, ``req`` is low and the ring loads
-  nothing. When it no longer sees it, the next handshake starts with ``req``
-  rising and a fresh copy of the configuration registers.
+  nothing. The answer rises one ``ring_clk`` edge after ``req`` is low and falls
+  when the ring no longer sees the crossing reset. When the ring no longer sees
+  it, the next handshake starts with ``req`` rising and a fresh copy of the
+  configuration registers.
+
+The crossing reset itself has no reset. It only rises after the answer to the
+last one has fallen and only falls after its own answer, so an answer still in
+flight from an earlier core reset, or from before a stop of ``ring_clk``, never
+ends a later one.
 
 A core reset therefore never moves ``ack`` before the ring has seen the reset,
-whether or not ``ring_clk`` runs. A transfer in flight when the crossing reset
-is set ends in one of two ways, and neither repeats a load or tears a copy.
+whether or not ``ring_clk`` runs. A transfer in flight when a core reset begins
+ends in one of two ways, and neither repeats a load or tears a copy.
 
 .. list-table:: Transfer in flight at a core reset
    :header-rows: 1
@@ -470,9 +481,15 @@ Every statistics load of the ring follows exactly one core load, of a snapshot
 that has been stable for the synchronizer delay, and the core loads at most once
 while ``req`` is high. With ``ring_clk`` running, the first configuration load
 after a core reset comes at most 10 ``ring_clk`` cycles after the later of the
-release edge and the restart of a stopped ``ring_clk``. The crossing reset, its
-two synchronizers and the ring's use of it are the change of release 1.1.
-Release 1.0 has none of them (see `Resets while ring_clk is stopped`_).
+release edge and the restart of a stopped ``ring_clk``.
+
+At power-up the crossing's flops that have no reset start at random. The first
+core reset brings the crossing to a single handshake, provided that
+``ring_clk`` gives at least three edges inside it and ``core_clk`` at least
+three more after them, which every power-up with the reset of the minimum
+length and both clocks running does. The pending state, the crossing reset, its
+answer and their three synchronizer flops are the change of release 1.1, and
+release 1.0 has none of them (see `Resets while ring_clk is stopped`_).
 
 A register written during a handshake is taken by the next one. The bounds that
 verification checks count only the cycles in which ``ring_clk`` runs:
@@ -501,7 +518,7 @@ The clock gates of the ring side are enabled from ring flops only, and the ring
 clock mux switches only with ``test_mode``, so a stop at either level passes no
 partial pulse.
 
-A core reset holds ``ack`` low through the crossing reset, so the handshake
+A core reset holds ``ack`` low through the pending state, so the handshake
 stops with ``req`` low until the crossing reset has ended. Meanwhile reads
 return the last snapshot that the ring loaded, and writes are taken by the first
 handshake after the crossing reset, within the bound counted from the release
@@ -757,8 +774,8 @@ have no reset and are not affected.
 A core reset, or a loss of ``LOCK``, may begin and end anywhere in a stop of
 ``ring_clk``, in any phase of either handshake and at either level of the
 clock. The core domain resets and is released as usual on ``core_clk``, and then
-runs on the reset values of the configuration (sampling off), because its
-crossing reset stays set until the ring has seen it. After the restart the ring
+runs on the reset values of the configuration (sampling off), because it stays
+pending until the ring has answered its crossing reset. After the restart the ring
 sees the crossing reset at the second or third edge, completes or withdraws the
 transfer in flight as `Configuration crossing`_ describes, and the next
 handshake starts within the bound given there, counted from the restart. The
@@ -853,11 +870,12 @@ These seven are the only flops off the chains in release 1.0. The two plain
 flops of each reset synchronizer and the second stage of each crossing
 synchronizer are on the chains.
 
-Release 1.1 adds the five flops of the crossing reset (``crossing_reset_q`` and
-the two synchronizers ``u_crossing_ring.u_reset_sync`` and
-``u_crossing_core.u_seen_sync``). They are spare flops joined to the clock trees
-by the metal-only change, and they stay off the chains, so that the chains and
-the test patterns of release 1.0 stay valid. Scan does not test them.
+Release 1.1 adds the seven flops of the crossing reset
+(``u_crossing_core.reset_pending_q``, ``u_crossing_core.crossing_reset_q``,
+``u_crossing_ring.seen_q`` and the synchronizers ``u_crossing_ring.u_reset_sync``
+and ``u_crossing_core.u_seen_sync``). They are spare flops joined to the clock
+trees by the metal-only change, and they stay off the chains, so that the chains
+and the test patterns of release 1.0 stay valid. Scan does not test them.
 
 Clocking
 --------
