@@ -1,25 +1,29 @@
 --- a/tb/hpf_tb.sv	2026-12-26 03:26:31.538324313 +0000
-+++ b/tb/hpf_tb.sv	2026-12-26 03:37:08.245739679 +0000
-@@ -18,7 +18,7 @@
++++ b/tb/hpf_tb.sv	2026-12-26 03:59:30.723262501 +0000
+@@ -18,7 +18,9 @@
    localparam int unsigned MAX_FAILS = 20;
    localparam int unsigned PASS_LIMIT = 1200;
    localparam int unsigned HANDSHAKE_CYCLES = 6;
 -  localparam int unsigned RESET_RING_EDGES = 3;
 +  localparam int unsigned LOCK_CYCLES = 20;
++  localparam int unsigned RESTART_RING_EDGES = 10;
++  localparam int unsigned RESTART_CORE_EDGES = 3;
    localparam int STREAM_ID = -1;
  
    typedef enum int {TRAFFIC_NONE, TRAFFIC_RANDOM} traffic_e;
-@@ -157,16 +157,25 @@
+@@ -155,18 +157,23 @@
+ 
+   // the configuration crossing as the bench expects it, with each side's output as the other last saw it
    hpf_crossing_model crossing = new();
-   bit crossing_req = 1'b0;
-   bit crossing_req_known = 1'b0;
-+  bit crossing_seen = 1'b0;
-+  bit crossing_seen_known = 1'b0;
-   bit crossing_ack = 1'b0;
-   bit crossing_ack_known = 1'b0;
+-  bit crossing_req = 1'b0;
+-  bit crossing_req_known = 1'b0;
+-  bit crossing_ack = 1'b0;
+-  bit crossing_ack_known = 1'b0;
 -  hpf_cfg_t crossing_copy = CFG_RESET;
-+  bit crossing_held = 1'b0;
-+  bit crossing_held_known = 1'b0;
++  level_t crossing_req = '{known: 1'b0, value: 1'b0};
++  level_t crossing_answer = '{known: 1'b0, value: 1'b0};
++  level_t crossing_ack = '{known: 1'b0, value: 1'b0};
++  level_t crossing_reset = '{known: 1'b0, value: 1'b0};
 +  copy_t crossing_copy = '{cfg: CFG_RESET, number: 0, ring_edge: 0, core_edge: 0};
 +  snapshot_t crossing_snapshot = '{number: 0, ring_edge: 0, requests: 0, known: 1'b0};
 +  bit [31:0] requests_at_core [8] = '{default: 32'h0};
@@ -37,7 +41,7 @@
    flit_t ring_sent = '{valid: 1'b0, cmd: 2'd0, addr: 16'h0, data: 32'h0, id: 0};
    int ring_next_id = 0;
    bit [31:0] ring_result [int];
-@@ -184,6 +193,7 @@
+@@ -184,6 +191,7 @@
    bit core_reset = 1'b1;
    bit core_reset_before = 1'b1;
    longint core_release_cycle = -1;
@@ -45,7 +49,7 @@
    longint core_assert_ring_cycle = 0;
    realtime core_assert_time = 0.0;
    longint core_load_cycle = -1;
-@@ -191,6 +201,25 @@
+@@ -191,6 +199,26 @@
    bit core_unknown = 1'b0;
    int core_resets = 0;
  
@@ -57,21 +61,22 @@
 +  int unsigned pll_lock_count = 0;
 +
 +  // first configuration load after each core reset, counted from the release edge in running ring edges
-+  // to the load and to the edge at which req rises, and from there in core edges to the load
++  // to the edge at which req rises, and from there in core edges to the load. a release in a stop counts
++  // from the restart.
 +  longint restart_release_ring = -1;
 +  bit restart_pending = 1'b0;
++  bit restart_stopped = 1'b0;
 +  int restart_count = 0;
-+  longint restart_load_worst = 0;
-+  longint restart_ring_worst = 0;
++  longint restart_ring_worst [2] = '{0, 0};
 +  longint restart_core_worst = 0;
-+  string restart_worst_case = "";
++  string restart_worst_case [2] = '{"", ""};
 +  string restart_label = "";
 +  longint loads_at_reset = 0;
 +
    // core traffic
    request_t request_queue [$];
    request_t current = '{addr: '0, opcode: '0};
-@@ -287,12 +316,20 @@
+@@ -287,12 +315,20 @@
    bit ring_clock_on = 1'b1;
    bit ring_stop_level = 1'b0;
    longint ring_restart_cycle = 0;
@@ -92,25 +97,23 @@
        if (ring_clock_on || ring_clk != ring_stop_level) ring_clk = ~ring_clk;
      end
    end
-@@ -398,10 +435,15 @@
+@@ -398,10 +434,12 @@
      if (!ring_reset_before && ring_reset) ring_assert_cycle = ring_cycle;
      requests_at_edge[ring_cycle % 16] = model.stats[STAT_REQUESTS];
      resets_at_edge[ring_cycle % 16] = core_resets;
 -    crossing.ring_edge(crossing_ack, crossing_ack_known, mirror_cfg());
-+    crossing.ring_edge(crossing_ack, crossing_ack_known, crossing_held, crossing_held_known, registers,
-+                       crossing_snapshot);
++    crossing.ring_edge(crossing_ack, crossing_reset, registers, crossing_snapshot);
 +    registers_edge();
      crossing_req <= crossing.req;
-     crossing_req_known <= crossing.req_known;
+-    crossing_req_known <= crossing.req_known;
 -    crossing_copy <= crossing.cfg_copy;
-+    crossing_seen <= crossing.reset_second;
-+    crossing_seen_known <= crossing.reset_second_known;
++    crossing_answer <= crossing.answer;
 +    crossing_copy <= crossing.copy;
 +    protocol_check();
      if (crossing.load_stats) begin
        stats_loads.push_back(ring_cycle);
        if (stats_loads.size() > 8) void'(stats_loads.pop_front());
-@@ -450,7 +492,8 @@
+@@ -450,7 +488,8 @@
  
    // reads of requests in every free ring slot show each load of the ring's statistics copy. a change
    // between two answers needs a load at an edge from the first to the second, and with traffic in every
@@ -120,7 +123,7 @@
    bit stream_on = 1'b0;
    longint stream_cycles [2] = '{-10, -10};
    bit [31:0] stream_values [2] = '{32'h0, 32'h0};
-@@ -459,6 +502,7 @@
+@@ -459,6 +498,7 @@
    int stream_changes = 0;
    int stream_periods = 0;
    int stream_ages = 0;
@@ -128,7 +131,7 @@
  
    function automatic flit_t stream_flit();
      flit_t flit;
-@@ -484,9 +528,19 @@
+@@ -484,9 +524,19 @@
      int oldest;
      adjacent = stream_cycles[0] == ring_cycle - 1;
  
@@ -150,7 +153,7 @@
        stream_ages++;
        if (value < requests_at_edge[oldest] || value > requests_at_edge[ring_cycle % 16]) begin
          fail($sformatf("requests reads %0d, outside the %0d to %0d counted in the last %0d ring cycles", value,
-@@ -565,7 +619,11 @@
+@@ -565,7 +615,11 @@
      flit_t flit;
      bit quiet;
      quiet = ring_rst_n && !ring_sync1 && !ring_sync2 && !ring_hold && !ring_reset;
@@ -163,7 +166,7 @@
      else if (!quiet && ring_reset_queue.size() > 0) flit = ring_reset_queue.pop_front();
      else if (quiet && stream_on) flit = stream_flit();
      else flit = background_flit();
-@@ -595,6 +653,26 @@
+@@ -595,6 +649,26 @@
      return ring_next_id;
    endfunction
  
@@ -190,7 +193,7 @@
    task automatic ring_wait(int id, output bit [31:0] result);
      while (!ring_result.exists(id) && !ring_dropped.exists(id)) @(negedge ring_clk);
      if (ring_dropped.exists(id)) begin
-@@ -630,7 +708,10 @@
+@@ -630,7 +704,10 @@
  
    always @(posedge core_clk_out) core_edge_time = $realtime;
  
@@ -202,7 +205,7 @@
  
    always @(snoop_ready or promo_valid or promo_page or promo_count or rbus_out_valid) begin
      if (core_checks && $realtime != core_edge_time)
-@@ -647,12 +728,52 @@
+@@ -647,12 +724,52 @@
      core_sync2 = 1'b1;
    end
  
@@ -256,7 +259,7 @@
        core_sync1 = 1'b1;
        core_sync2 = 1'b1;
      end else begin
-@@ -669,20 +790,55 @@
+@@ -669,20 +786,51 @@
      end
      if (core_reset_before && !core_reset) begin
        core_release_cycle = core_cycle;
@@ -268,15 +271,14 @@
 -      end
 +      restart_release_ring = ring_cycle;
 +      restart_pending = !core_unknown;
++      restart_stopped = !ring_clock_on;
      end
 -    crossing.core_edge(crossing_req, crossing_req_known, crossing_copy, core_reset_before, core_unknown || core_cycle < 4);
-+    crossing.core_edge(crossing_req, crossing_req_known, crossing_seen, crossing_seen_known, crossing_copy,
-+                       requests_at_core[(core_cycle + 5) % 8], requests_known_at_core[(core_cycle + 5) % 8],
-+                       core_reset_before, core_unknown || core_cycle < 4);
++    crossing.core_edge(crossing_req, crossing_answer, crossing_copy, requests_at_core[(core_cycle + 5) % 8],
++                       requests_known_at_core[(core_cycle + 5) % 8], core_reset_before, core_unknown || core_cycle < 4);
      crossing_ack <= crossing.ack;
-     crossing_ack_known <= crossing.ack_known;
-+    crossing_held <= crossing.held;
-+    crossing_held_known <= crossing.held_known;
+-    crossing_ack_known <= crossing.ack_known;
++    crossing_reset <= crossing.crossing_reset;
 +    crossing_snapshot <= crossing.snapshot;
 +    requests_at_core[core_cycle % 8] = model.stats[STAT_REQUESTS];
 +    requests_known_at_core[core_cycle % 8] = !core_unknown;
@@ -287,26 +289,24 @@
  
 +  // the copy of the first load after a core reset was taken when req rose after the release
 +  function automatic void restart_measure(copy_t copy);
-+    longint load_edges;
 +    longint ring_edges;
 +    longint core_edges;
 +    restart_pending = 1'b0;
 +    if (!crossing.core_known() || !crossing.ring_known()) return;
-+    load_edges = ring_cycle - restart_release_ring;
 +    ring_edges = copy.ring_edge - restart_release_ring;
 +    core_edges = crossing.core_edges - copy.core_edge;
 +    restart_count++;
 +    if (copy.ring_edge <= restart_release_ring) begin
 +      fail($sformatf("the first configuration load after the core reset took copy %0d, from ring edge %0d, before the release at ring edge %0d",
 +                     copy.number, copy.ring_edge, restart_release_ring));
-+    end else if (load_edges >= CONFIG_BOUND) begin
-+      fail($sformatf("the first configuration load after the core reset came after %0d running ring edges, not within %0d ring cycles",
-+                     load_edges, CONFIG_BOUND));
++    end else if (ring_edges > RESTART_RING_EDGES || core_edges > RESTART_CORE_EDGES) begin
++      fail($sformatf("req rose %0d running ring edges after the core reset ended and the core loaded %0d core edges later, beyond %0d and %0d",
++                     ring_edges, core_edges, RESTART_RING_EDGES, RESTART_CORE_EDGES));
 +    end
-+    if (load_edges > restart_load_worst) restart_load_worst = load_edges;
-+    if (ring_edges > restart_ring_worst) begin
-+      restart_ring_worst = ring_edges;
-+      restart_worst_case = restart_label != "" ? restart_label : core_resets > 0 ? $sformatf("core reset %0d", core_resets) : "start-up";
++    if (ring_edges > restart_ring_worst[restart_stopped]) begin
++      restart_ring_worst[restart_stopped] = ring_edges;
++      restart_worst_case[restart_stopped] = restart_label != "" ? restart_label :
++                                            core_resets > 0 ? $sformatf("core reset %0d", core_resets) : "start-up";
 +    end
 +    if (core_edges > restart_core_worst) restart_core_worst = core_edges;
 +  endfunction
@@ -317,7 +317,16 @@
      model.reset();
      expected.delete();
      promo_new = 1'b1;
-@@ -721,7 +877,7 @@
+@@ -699,7 +847,7 @@
+       return ring_clock_on && core_cycle - core_release_cycle > READY_LIMIT &&
+              core_cycle - ring_restart_cycle > READY_LIMIT;
+     end
+-    if (!crossing.loaded) return 1'b0;
++    if (!crossing.loaded.value) return 1'b0;
+     due = core_load_cycle > core_release_cycle ? core_load_cycle : core_release_cycle;
+     return core_cycle - due > READY_LIMIT;
+   endfunction
+@@ -721,7 +869,7 @@
          end
          ready_up = 1'b1;
          ready_rise_cycle = core_cycle;
@@ -326,7 +335,7 @@
        end else if (snoop_ready !== 1'b0) begin
          fail("snoop_ready unknown after the core reset");
        end else if (!ready_late_reported && ready_overdue()) begin
-@@ -1326,11 +1482,15 @@
+@@ -1326,11 +1474,16 @@
  
    // ring clock stops
  
@@ -340,11 +349,12 @@
 +  int stops_reached [HANDSHAKE_CYCLES][2][6];
 +  int restart_cases = 0;
 +  int lock_cases = 0;
++  int reset_cases = 0;
 +  int first_accesses = 0;
  
    function automatic string configuration_phase(bit [2:0] state);
      case (state)
-@@ -1367,7 +1527,6 @@
+@@ -1367,7 +1520,6 @@
    // stops the clock after the edge that leaves the crossing in the given state, so it stays in that state
    task automatic stop_in_state(bit [2:0] state, bit level);
      wait_ring_state(state);
@@ -352,14 +362,14 @@
      ring_stop_level = level;
      ring_clock_on = 1'b0;
    endtask
-@@ -1384,32 +1543,111 @@
+@@ -1384,32 +1536,111 @@
      foreach (offsets[i]) expect_register(offsets[i], mirror_value(offsets[i], known), label);
    endtask
  
 +  // a statistics read and a configuration write in the first ring cycle after a reset ends, in either
 +  // order. the read is checked like the stream. after a ring reset the write sets CTRL.enable again, and
 +  // after a core reset it toggles opcode 14 in the mask, which the core must use from its first load on.
-+  function automatic void first_cycle_access(longint due, bit after_ring_reset, int index);
++  function automatic void first_cycle_access(longint due, bit after_ring_reset, bit write_first);
 +    flit_t write;
 +    ring_next_id++;
 +    write.valid = 1'b1;
@@ -367,7 +377,7 @@
 +    write.addr = {ring_node_id, after_ring_reset ? REG_CTRL : REG_OPCODE_MASK};
 +    write.data = after_ring_reset ? 32'd1 : 32'(mirror_opcode_mask ^ 16'h4000);
 +    write.id = ring_next_id;
-+    if (index % 2 == 0) begin
++    if (write_first) begin
 +      ring_send_at(due, write);
 +      ring_send_at(due + 1, stream_flit());
 +    end else begin
@@ -464,11 +474,11 @@
 +
 +    // accesses after a reset inside the stop go at the restart edge. they are queued now, because a clock
 +    // stopped low drives the flit for that edge at its falling edge.
-+    if (core_reset_inside) first_cycle_access(restart_edge + 1, 1'b0, index);
++    if (core_reset_inside) first_cycle_access(restart_edge + 1, 1'b0, index % 2 == 0);
      held_valid = ring_out_valid;
      held_cmd = ring_out_cmd;
      held_addr = ring_out_addr;
-@@ -1425,11 +1663,14 @@
+@@ -1425,11 +1656,14 @@
      end
      #(length * 0.5);
  
@@ -484,7 +494,7 @@
      end else begin
        #(length * 0.3);
      end
-@@ -1437,46 +1678,171 @@
+@@ -1437,46 +1671,232 @@
          ring_out_data !== held_data) begin
        fail($sformatf("%s: ring outputs moved while the clock was stopped", label));
      end
@@ -498,11 +508,11 @@
        #(CORE_RESET_NS);
        core_rst_n = 1'b1;
 +      core_due = ring_edge_after_release();
-+      if (!ring_reset_in_stop) first_cycle_access(core_due, 1'b0, index);
-+      else if (core_due > restart_edge + 5) first_cycle_access(core_due, 1'b1, index);
++      if (!ring_reset_in_stop) first_cycle_access(core_due, 1'b0, index % 2 == 0);
++      else if (core_due > restart_edge + 5) first_cycle_access(core_due, 1'b1, index % 2 == 0);
 +    end
 +    if (ring_reset_in_stop && !(core_reset_in_stop && core_due > restart_edge + 5)) begin
-+      first_cycle_access(restart_edge + 5, 1'b1, index);
++      first_cycle_access(restart_edge + 5, 1'b1, index % 2 == 0);
      end
  
      // a ring reset from the stop asserts at the second edge and is released at the fourth
@@ -569,7 +579,7 @@
 +    rise_time = release_time - 3.5 * core_period;
 +    if (release_time < restart_time) due = stop_edge + 1;
 +    else due = stop_edge + 2 + longint'($floor((release_time - restart_time) / RING_PERIOD_NS));
-+    first_cycle_access(due, 1'b0, index);
++    first_cycle_access(due, 1'b0, index % 2 == 0);
 +    core_rst_n = 1'b0;
 +    fork
 +      begin
@@ -597,7 +607,7 @@
 +  // the next, and the clock stops after the second. the core clock stops with EN, so the ring takes the
 +  // same ack at both edges and stops with its two ack stages equal.
 +  bit [2:0] lock_states [4] = '{3'b100, 3'b111, 3'b011, 3'b000};
- 
++
 +  function automatic bit [2:0] state_before_lock_loss(bit [2:0] state);
 +    case (state)
 +      3'b100: return 3'b000;
@@ -606,7 +616,7 @@
 +      default: return 3'b011;
 +    endcase
 +  endfunction
-+
+ 
 +  task automatic lock_loss_in_stop(int position, bit level, int index);
 +    bit [2:0] state;
 +    string label;
@@ -632,7 +642,7 @@
 +    ring_stop_level = level;
 +    ring_clock_on = 1'b0;
 +    stop_edge = ring_cycle;
-+    first_cycle_access(stop_edge + 1, 1'b0, index);
++    first_cycle_access(stop_edge + 1, 1'b0, index % 2 == 0);
 +    if (crossing.ring_state() != state) begin
 +      fail($sformatf("%s: the crossing stopped in state %b", label, crossing.ring_state()));
 +    end
@@ -663,6 +673,67 @@
 +    wait_lock();
 +    bus_rate = 128;
 +    restart_checks(label);
++  endtask
++
++  // a second core reset inside a stop that froze the ring while it still answered the first. the core
++  // must not take that answer for the second, so it stays pending through a whole handshake of the
++  // crossing reset after the restart. the ring stops at the core edge that ends the first crossing reset,
++  // before it has seen the end and at the level it has then, or after its first stage has seen it.
++  task automatic reset_after_reset(bit first_stage, bit level, int index);
++    string label;
++    longint stop_edge;
++    bit stopped;
++    int tries;
++
++    restart_label = $sformatf("second reset %0d", index);
++    stopped = 1'b0;
++    tries = 0;
++    while (!stopped && tries < 4) begin
++      traffic_opcodes = 16'h00ff;
++      traffic_mode = TRAFFIC_RANDOM;
++      wait_core(100 + below(0, 100));
++      core_rst_n = 1'b0;
++      #(CORE_RESET_NS);
++      core_rst_n = 1'b1;
++      do begin
++        @(posedge core_clk_out);
++        #(0.01);
++      end while (!core_checks || core_reset || crossing.pending.value);
++      tries++;
++      if (crossing.reset_first.value) begin
++        if (first_stage) begin
++          @(posedge ring_clk);
++          #(0.05);
++          ring_stop_level = level;
++        end else begin
++          ring_stop_level = ring_clk;
++        end
++        ring_clock_on = 1'b0;
++        stopped = 1'b1;
++      end else begin
++        wait_ready();
++      end
++    end
++    stop_edge = ring_cycle;
++    if (first_stage) label = $sformatf("second reset %0d (end seen by the first stage, ", index);
++    else label = $sformatf("second reset %0d (end not seen, ", index);
++    label = {label, ring_stop_level ? "high)" : "low)"};
++    restart_label = label;
++    if (!stopped || crossing.reset_first.value != !first_stage || !crossing.reset_second.value ||
++        !crossing.answer.value) begin
++      fail($sformatf("%s: the ring stopped with its crossing reset stages at %b%b and its answer at %b after %0d tries",
++                     label, crossing.reset_first.value, crossing.reset_second.value, crossing.answer.value, tries));
++    end
++
++    // a clock stopped low has already driven the flit for the first edge
++    traffic_opcodes = 16'h7f00;
++    first_cycle_access(stop_edge + (ring_stop_level || first_stage ? 1 : 2), 1'b0, 1'b1);
++    #(20.0 + real'(below(0, 100)));
++    core_reset_inside_stop(label);
++    reset_cases++;
++    restart_ring_clock();
++    wait_ready();
++    restart_checks(label);
    endtask
  
 -  // a core reset that sees exactly the three ring edges that the specification asks for, the first of them
@@ -674,7 +745,7 @@
    task automatic core_reset_before_restart();
      realtime first_edge;
      realtime asserting;
-@@ -1484,6 +1850,7 @@
+@@ -1484,6 +1904,7 @@
      real core_period;
      longint start;
  
@@ -682,7 +753,7 @@
      traffic_opcodes = 16'h00ff;
      traffic_mode = TRAFFIC_RANDOM;
      wait_core(200);
-@@ -1501,7 +1868,7 @@
+@@ -1501,7 +1922,7 @@
      if (core_assert_time - asserting > 0.001 || asserting - core_assert_time > 0.001 || core_assert_ring_cycle != start) begin
        fail("the core reset did not assert just before a ring edge");
      end
@@ -691,7 +762,7 @@
      #(0.05);
      ring_stop_level = 1'b0;
      ring_clock_on = 1'b0;
-@@ -1532,12 +1899,12 @@
+@@ -1532,12 +1953,12 @@
      check_stats("core reset released in a stop, req low");
    endtask
  
@@ -708,7 +779,7 @@
      quiesce();
  
      @(posedge core_clk_out);
-@@ -1551,18 +1918,23 @@
+@@ -1551,18 +1972,23 @@
      ring_clock_on = 1'b0;
      core_rst_n = 1'b1;
  
@@ -740,7 +811,7 @@
    endtask
  
    task automatic test_ring_clock_stop();
-@@ -1580,7 +1952,7 @@
+@@ -1580,7 +2006,7 @@
      stream_on = 1'b1;
  
      index = 0;
@@ -749,7 +820,7 @@
        foreach (stop_states[i]) begin
          for (int level = 0; level < 2; level++) begin
            stop_case(i, level, stop_e'(kind), index);
-@@ -1588,6 +1960,20 @@
+@@ -1588,6 +2014,26 @@
          end
        end
      end
@@ -767,10 +838,16 @@
 +        index++;
 +      end
 +    end
++    for (int first_stage = 0; first_stage < 2; first_stage++) begin
++      for (int level = 0; level < 2; level++) begin
++        reset_after_reset(first_stage, level, index);
++        index++;
++      end
++    end
      stream_on = 1'b0;
  
      // every state at both levels in each kind of stop
-@@ -1601,11 +1987,16 @@
+@@ -1601,11 +2047,17 @@
          fail($sformatf("no stop in state %b at level %0d, kind %0d", stop_states[i], level, kind));
        end
      end
@@ -781,17 +858,18 @@
 +    note($sformatf("%0d of %0d stops reached: %0d configuration phases, %0d statistics phases, %0d copy changes, %0d snapshots, %0d ages and %0d handshake periods checked",
 +                   reached, HANDSHAKE_CYCLES * 12, configuration.size(), statistics.size(), stream_changes, stream_copies,
 +                   stream_ages, stream_periods));
-+    note($sformatf("%0d releases next to the restart edge, %0d losses of lock in a stop, %0d first-cycle accesses",
-+                   restart_cases, lock_cases, first_accesses));
++    note($sformatf("%0d releases next to the restart edge, %0d losses of lock and %0d second resets in a stop, %0d first-cycle accesses",
++                   restart_cases, lock_cases, reset_cases, first_accesses));
 +    if (restart_cases != 5 * HANDSHAKE_CYCLES) fail($sformatf("only %0d releases next to the restart edge", restart_cases));
 +    if (lock_cases != 8) fail($sformatf("only %0d losses of lock in a stop", lock_cases));
++    if (reset_cases != 4) fail($sformatf("only %0d second resets in a stop", reset_cases));
 +    if (stream_periods < 110 * 4) fail($sformatf("only %0d handshake periods checked", stream_periods));
      if (stream_ages < 1000) fail($sformatf("only %0d statistics ages checked", stream_ages));
 +    if (stream_copies < 10000) fail($sformatf("only %0d reads checked against the snapshot in the ring's copy", stream_copies));
  
      core_reset_before_restart();
      write_during_core_reset();
-@@ -2305,7 +2696,7 @@
+@@ -2305,7 +2757,7 @@
        "sampler": watchdog = 200_000.0;
        "threshold": watchdog = 150_000.0;
        "epochs": watchdog = 500_000.0;
@@ -800,14 +878,16 @@
        default: watchdog = 120_000.0;
      endcase
      fork
-@@ -2336,6 +2727,11 @@
+@@ -2336,6 +2788,13 @@
  
      note($sformatf("%0d requests, %0d promotions, %0d bus beats, %0d ring responses checked",
                     transfers, promotions_seen, bus_beats, ring_responses));
 +    if (restart_count > 0) begin
-+      note($sformatf("first configuration load after a core reset, over %0d releases: req rose at most %0d ring edges after the release (%s), the load came %0d core edges later and before ring edge %0d; %0d configuration and %0d statistics loads in all",
-+                     restart_count, restart_ring_worst, restart_worst_case, restart_core_worst, restart_load_worst + 1,
-+                     crossing.core_loads, crossing.ring_loads));
++      note($sformatf("first configuration load after a core reset, over %0d releases: req rose at most %0d running ring edges after a release with the clock running (%s)%s, and the load came at most %0d core edges later; %0d configuration and %0d statistics loads in all",
++                     restart_count, restart_ring_worst[0], restart_worst_case[0],
++                     restart_worst_case[1] == "" ? "" : $sformatf(" and %0d after one in a stop (%s)", restart_ring_worst[1],
++                                                                  restart_worst_case[1]),
++                     restart_core_worst, crossing.core_loads, crossing.ring_loads));
 +    end
      if (fails == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %s: %0d failures", test_name, fails);
