@@ -1,5 +1,5 @@
 --- a/tb/hpf_tb.sv	2026-12-26 03:26:31.538324313 +0000
-+++ b/tb/hpf_tb.sv	2026-12-26 03:59:30.723262501 +0000
++++ b/tb/hpf_tb.sv	2026-12-26 04:03:31.112847720 +0000
 @@ -18,7 +18,9 @@
    localparam int unsigned MAX_FAILS = 20;
    localparam int unsigned PASS_LIMIT = 1200;
@@ -49,7 +49,7 @@
    longint core_assert_ring_cycle = 0;
    realtime core_assert_time = 0.0;
    longint core_load_cycle = -1;
-@@ -191,6 +199,26 @@
+@@ -191,6 +199,27 @@
    bit core_unknown = 1'b0;
    int core_resets = 0;
  
@@ -72,11 +72,12 @@
 +  string restart_worst_case [2] = '{"", ""};
 +  string restart_label = "";
 +  longint loads_at_reset = 0;
++  int short_resets = 0;
 +
    // core traffic
    request_t request_queue [$];
    request_t current = '{addr: '0, opcode: '0};
-@@ -287,12 +315,20 @@
+@@ -287,12 +316,20 @@
    bit ring_clock_on = 1'b1;
    bit ring_stop_level = 1'b0;
    longint ring_restart_cycle = 0;
@@ -97,7 +98,7 @@
        if (ring_clock_on || ring_clk != ring_stop_level) ring_clk = ~ring_clk;
      end
    end
-@@ -398,10 +434,12 @@
+@@ -398,10 +435,12 @@
      if (!ring_reset_before && ring_reset) ring_assert_cycle = ring_cycle;
      requests_at_edge[ring_cycle % 16] = model.stats[STAT_REQUESTS];
      resets_at_edge[ring_cycle % 16] = core_resets;
@@ -113,7 +114,7 @@
      if (crossing.load_stats) begin
        stats_loads.push_back(ring_cycle);
        if (stats_loads.size() > 8) void'(stats_loads.pop_front());
-@@ -450,7 +488,8 @@
+@@ -450,7 +489,8 @@
  
    // reads of requests in every free ring slot show each load of the ring's statistics copy. a change
    // between two answers needs a load at an edge from the first to the second, and with traffic in every
@@ -123,7 +124,7 @@
    bit stream_on = 1'b0;
    longint stream_cycles [2] = '{-10, -10};
    bit [31:0] stream_values [2] = '{32'h0, 32'h0};
-@@ -459,6 +498,7 @@
+@@ -459,6 +499,7 @@
    int stream_changes = 0;
    int stream_periods = 0;
    int stream_ages = 0;
@@ -131,7 +132,7 @@
  
    function automatic flit_t stream_flit();
      flit_t flit;
-@@ -484,9 +524,19 @@
+@@ -484,9 +525,19 @@
      int oldest;
      adjacent = stream_cycles[0] == ring_cycle - 1;
  
@@ -153,7 +154,7 @@
        stream_ages++;
        if (value < requests_at_edge[oldest] || value > requests_at_edge[ring_cycle % 16]) begin
          fail($sformatf("requests reads %0d, outside the %0d to %0d counted in the last %0d ring cycles", value,
-@@ -565,7 +615,11 @@
+@@ -565,7 +616,11 @@
      flit_t flit;
      bit quiet;
      quiet = ring_rst_n && !ring_sync1 && !ring_sync2 && !ring_hold && !ring_reset;
@@ -166,7 +167,7 @@
      else if (!quiet && ring_reset_queue.size() > 0) flit = ring_reset_queue.pop_front();
      else if (quiet && stream_on) flit = stream_flit();
      else flit = background_flit();
-@@ -595,6 +649,26 @@
+@@ -595,6 +650,26 @@
      return ring_next_id;
    endfunction
  
@@ -193,7 +194,7 @@
    task automatic ring_wait(int id, output bit [31:0] result);
      while (!ring_result.exists(id) && !ring_dropped.exists(id)) @(negedge ring_clk);
      if (ring_dropped.exists(id)) begin
-@@ -630,7 +704,10 @@
+@@ -630,7 +705,10 @@
  
    always @(posedge core_clk_out) core_edge_time = $realtime;
  
@@ -205,7 +206,7 @@
  
    always @(snoop_ready or promo_valid or promo_page or promo_count or rbus_out_valid) begin
      if (core_checks && $realtime != core_edge_time)
-@@ -647,12 +724,52 @@
+@@ -647,12 +725,52 @@
      core_sync2 = 1'b1;
    end
  
@@ -259,7 +260,7 @@
        core_sync1 = 1'b1;
        core_sync2 = 1'b1;
      end else begin
-@@ -669,20 +786,51 @@
+@@ -669,20 +787,52 @@
      end
      if (core_reset_before && !core_reset) begin
        core_release_cycle = core_cycle;
@@ -272,6 +273,7 @@
 +      restart_release_ring = ring_cycle;
 +      restart_pending = !core_unknown;
 +      restart_stopped = !ring_clock_on;
++      if (!core_unknown && ring_cycle - core_assert_ring_cycle < 3) short_resets++;
      end
 -    crossing.core_edge(crossing_req, crossing_req_known, crossing_copy, core_reset_before, core_unknown || core_cycle < 4);
 +    crossing.core_edge(crossing_req, crossing_answer, crossing_copy, requests_at_core[(core_cycle + 5) % 8],
@@ -317,7 +319,7 @@
      model.reset();
      expected.delete();
      promo_new = 1'b1;
-@@ -699,7 +847,7 @@
+@@ -699,7 +849,7 @@
        return ring_clock_on && core_cycle - core_release_cycle > READY_LIMIT &&
               core_cycle - ring_restart_cycle > READY_LIMIT;
      end
@@ -326,7 +328,7 @@
      due = core_load_cycle > core_release_cycle ? core_load_cycle : core_release_cycle;
      return core_cycle - due > READY_LIMIT;
    endfunction
-@@ -721,7 +869,7 @@
+@@ -721,7 +871,7 @@
          end
          ready_up = 1'b1;
          ready_rise_cycle = core_cycle;
@@ -335,7 +337,7 @@
        end else if (snoop_ready !== 1'b0) begin
          fail("snoop_ready unknown after the core reset");
        end else if (!ready_late_reported && ready_overdue()) begin
-@@ -1326,11 +1474,16 @@
+@@ -1326,11 +1476,16 @@
  
    // ring clock stops
  
@@ -354,7 +356,7 @@
  
    function automatic string configuration_phase(bit [2:0] state);
      case (state)
-@@ -1367,7 +1520,6 @@
+@@ -1367,7 +1522,6 @@
    // stops the clock after the edge that leaves the crossing in the given state, so it stays in that state
    task automatic stop_in_state(bit [2:0] state, bit level);
      wait_ring_state(state);
@@ -362,7 +364,7 @@
      ring_stop_level = level;
      ring_clock_on = 1'b0;
    endtask
-@@ -1384,32 +1536,111 @@
+@@ -1384,32 +1538,111 @@
      foreach (offsets[i]) expect_register(offsets[i], mirror_value(offsets[i], known), label);
    endtask
  
@@ -478,7 +480,7 @@
      held_valid = ring_out_valid;
      held_cmd = ring_out_cmd;
      held_addr = ring_out_addr;
-@@ -1425,11 +1656,14 @@
+@@ -1425,11 +1658,14 @@
      end
      #(length * 0.5);
  
@@ -494,7 +496,7 @@
      end else begin
        #(length * 0.3);
      end
-@@ -1437,46 +1671,232 @@
+@@ -1437,46 +1673,232 @@
          ring_out_data !== held_data) begin
        fail($sformatf("%s: ring outputs moved while the clock was stopped", label));
      end
@@ -745,7 +747,7 @@
    task automatic core_reset_before_restart();
      realtime first_edge;
      realtime asserting;
-@@ -1484,6 +1904,7 @@
+@@ -1484,6 +1906,7 @@
      real core_period;
      longint start;
  
@@ -753,7 +755,7 @@
      traffic_opcodes = 16'h00ff;
      traffic_mode = TRAFFIC_RANDOM;
      wait_core(200);
-@@ -1501,7 +1922,7 @@
+@@ -1501,7 +1924,7 @@
      if (core_assert_time - asserting > 0.001 || asserting - core_assert_time > 0.001 || core_assert_ring_cycle != start) begin
        fail("the core reset did not assert just before a ring edge");
      end
@@ -762,7 +764,7 @@
      #(0.05);
      ring_stop_level = 1'b0;
      ring_clock_on = 1'b0;
-@@ -1532,12 +1953,12 @@
+@@ -1532,12 +1955,12 @@
      check_stats("core reset released in a stop, req low");
    endtask
  
@@ -779,7 +781,7 @@
      quiesce();
  
      @(posedge core_clk_out);
-@@ -1551,18 +1972,23 @@
+@@ -1551,18 +1974,23 @@
      ring_clock_on = 1'b0;
      core_rst_n = 1'b1;
  
@@ -811,7 +813,7 @@
    endtask
  
    task automatic test_ring_clock_stop();
-@@ -1580,7 +2006,7 @@
+@@ -1580,7 +2008,7 @@
      stream_on = 1'b1;
  
      index = 0;
@@ -820,7 +822,7 @@
        foreach (stop_states[i]) begin
          for (int level = 0; level < 2; level++) begin
            stop_case(i, level, stop_e'(kind), index);
-@@ -1588,6 +2014,26 @@
+@@ -1588,6 +2016,26 @@
          end
        end
      end
@@ -847,7 +849,7 @@
      stream_on = 1'b0;
  
      // every state at both levels in each kind of stop
-@@ -1601,11 +2047,17 @@
+@@ -1601,11 +2049,17 @@
          fail($sformatf("no stop in state %b at level %0d, kind %0d", stop_states[i], level, kind));
        end
      end
@@ -869,7 +871,7 @@
  
      core_reset_before_restart();
      write_during_core_reset();
-@@ -2305,7 +2757,7 @@
+@@ -2305,7 +2759,7 @@
        "sampler": watchdog = 200_000.0;
        "threshold": watchdog = 150_000.0;
        "epochs": watchdog = 500_000.0;
@@ -878,10 +880,11 @@
        default: watchdog = 120_000.0;
      endcase
      fork
-@@ -2336,6 +2788,13 @@
+@@ -2336,6 +2790,14 @@
  
      note($sformatf("%0d requests, %0d promotions, %0d bus beats, %0d ring responses checked",
                     transfers, promotions_seen, bus_beats, ring_responses));
++    if (short_resets > 0) note($sformatf("%0d core resets with fewer than three ring edges in them", short_resets));
 +    if (restart_count > 0) begin
 +      note($sformatf("first configuration load after a core reset, over %0d releases: req rose at most %0d running ring edges after a release with the clock running (%s)%s, and the load came at most %0d core edges later; %0d configuration and %0d statistics loads in all",
 +                     restart_count, restart_ring_worst[0], restart_worst_case[0],
