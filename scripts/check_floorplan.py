@@ -6,7 +6,9 @@ Run inside OpenROAD's Python:
 
 A DEF needs its LEF files (--lef, repeated). A routed DEF can be given as
 --routed too, which holds its signal wires to M2 to M7 and keeps them out of
-the PLL keep-out. Any input may be left out to check only the others. Every
+the PLL keep-out. On a metal-only change (--changed) a spare whose output
+alone drives a load is counted as logic, and the spare items judge the
+spares left free. Any input may be left out to check only the others. Every
 figure is printed, and the exit code is 1 on any miss.
 """
 
@@ -487,7 +489,38 @@ def centre(block, inst):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spares(block):
+def tie_net(cells):
+    for inst in cells:
+        if inst.getMaster().getType() in TIE_TYPES:
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    return iterm.getNet()
+    return None
+
+
+def drivers(net):
+    return [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] + \
+        [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+
+
+def spare_state(inst, tied):
+    """free, used (its output alone drives a load) or miswired."""
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND")]
+    outputs = [iterm for iterm in inst.getITerms()
+               if iterm.isOutputSignal() and iterm.getSigType() not in ("POWER", "GROUND")]
+    loaded = [iterm.getNet() for iterm in outputs if iterm.getNet() is not None
+              and (len(iterm.getNet().getITerms()) > 1 or iterm.getNet().getBTerms())]
+    on_tie = all(tied is not None and iterm.getNet() == tied and len(drivers(tied)) == 1 for iterm in inputs)
+    if on_tie and not loaded:
+        return "free"
+    driven = all(iterm.getNet() is not None and drivers(iterm.getNet()) for iterm in inputs)
+    if loaded and driven and all(len(drivers(net)) == 1 for net in loaded):
+        return "used"
+    return "miswired"
+
+
+def check_spares(block, changed):
     groups = {}
     logic = []
     for inst in block.getInsts():
@@ -499,48 +532,66 @@ def check_spares(block):
         else:
             logic.append(inst)
     report("spare_groups", len(groups), "at least 1", len(groups) > 0)
-    spares = sum(len(cells) for cells in groups.values())
-    share = 100.0 * spares / max(1, spares + len(logic))
-    print(f"      {spares} spare cells beside {len(logic)} logic cells")
-    report("spare_cell_share_pct", f"{share:.2f}", f"{SPARE_SHARE_BAND[0]} to {SPARE_SHARE_BAND[1]}",
-           SPARE_SHARE_BAND[0] <= share <= SPARE_SHARE_BAND[1])
 
-    # spare wiring
+    # A spare that a metal-only change has connected is logic from then on. It
+    # can serve no later fix, so it is left out of the share and the reach.
+    free = {}
+    used = []
     untied = []
     driven = []
-    for cells in groups.values():
-        ties = {inst.getName() for inst in cells if inst.getMaster().getType() in TIE_TYPES}
+    for name, cells in groups.items():
+        ties = [inst for inst in cells if inst.getMaster().getType() in TIE_TYPES]
+        tied = tie_net(cells)
+        free[name] = list(ties)
         for inst in cells:
-            for iterm in inst.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND"):
-                    continue
-                net = iterm.getNet()
-                if iterm.isInputSignal():
-                    drivers = [other.getInst().getName() for other in net.getITerms()
-                               if other.isOutputSignal()] if net else []
-                    if len(drivers) != 1 or drivers[0] not in ties:
-                        untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-                elif iterm.isOutputSignal() and inst.getName() not in ties and net is not None \
-                        and (len(net.getITerms()) > 1 or net.getBTerms()):
-                    driven.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            if inst in ties:
+                continue
+            state = spare_state(inst, tied)
+            if state == "free":
+                free[name].append(inst)
+            elif state == "used" and changed:
+                used.append(inst)
+            else:
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                    if iterm.getSigType() in ("POWER", "GROUND"):
+                        continue
+                    if iterm.isInputSignal() and (net is None or net != tied or len(drivers(net)) != 1):
+                        untied.append(pin)
+                    elif iterm.isOutputSignal() and net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                        driven.append(pin)
+    logic.extend(used)
+
     report("spare_inputs_not_tied", len(untied), 0, not untied)
     for item in untied[:10]:
         print(f"      {item}")
     report("spare_outputs_connected", len(driven), 0, not driven)
     for item in driven[:10]:
         print(f"      {item}")
+    print(f"      {len(used)} spares in use by the change, counted as logic: "
+          + (" ".join(sorted(inst.getName() for inst in used)) or "none"))
+
+    spares = sum(len(cells) for cells in free.values())
+    share = 100.0 * spares / max(1, spares + len(logic))
+    print(f"      {spares} free spare cells beside {len(logic)} logic cells")
+    report("spare_cell_share_pct", f"{share:.2f}", f"{SPARE_SHARE_BAND[0]} to {SPARE_SHARE_BAND[1]}",
+           SPARE_SHARE_BAND[0] <= share <= SPARE_SHARE_BAND[1])
 
     # Each logic cell is measured to the nearest group that can stand in for
-    # it: a flop to a group with a spare flop, any other cell to a group
-    # with gates.
+    # it: a flop to a group with a free spare flop, any other cell to a group
+    # with a free gate.
     places = {"gate": [], "flop": []}
-    for cells in groups.values():
+    lacking = {"gate": [], "flop": []}
+    for name, cells in groups.items():
         points = [centre(block, inst) for inst in cells]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        if any(is_flop(inst.getMaster()) for inst in cells):
-            places["flop"].append(middle)
-        if any(not is_flop(inst.getMaster()) and inst.getMaster().getType() not in TIE_TYPES for inst in cells):
-            places["gate"].append(middle)
+        for kind in ("gate", "flop"):
+            if any(is_flop(inst.getMaster()) == (kind == "flop") and inst.getMaster().getType() not in TIE_TYPES
+                   for inst in free[name]):
+                places[kind].append(middle)
+            elif any(is_flop(inst.getMaster()) == (kind == "flop") for inst in cells):
+                lacking[kind].append(name)
     for kind in ("gate", "flop"):
         cells = [inst for inst in logic if is_flop(inst.getMaster()) == (kind == "flop")]
         worst = (0.0, None)
@@ -553,7 +604,9 @@ def check_spares(block):
         if worst[1] is not None and places[kind]:
             x, y = centre(block, worst[1])
             where = f" at {worst[1].getName()} ({x:.1f}, {y:.1f})"
-        print(f"      {len(cells)} {kind} cells, {len(places[kind])} groups with a spare {kind}{where}")
+        print(f"      {len(cells)} {kind} cells, {len(places[kind])} groups with a free spare {kind}{where}")
+        if lacking[kind]:
+            print(f"      groups without a free spare {kind}: {' '.join(sorted(lacking[kind]))}")
         report(f"spare_{kind}_distance_um", f"{worst[0]:.1f}", f"at most {SPARE_DISTANCE_UM}",
                bool(cells) and worst[0] <= SPARE_DISTANCE_UM)
 
@@ -626,6 +679,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF for a DEF, in order: technology first")
     parser.add_argument("--settings", help="flow settings (make syntax)")
     parser.add_argument("--routed", help="routed layout, .def, often the same as --design")
+    parser.add_argument("--changed", action="store_true",
+                        help="the layout is a metal-only change, whose connected spares count as logic")
     args = parser.parse_args(sys.argv[1:])
     if not args.design and not args.settings and not args.routed:
         parser.error("give --design, --settings, --routed or several")
@@ -644,7 +699,7 @@ def main():
         keepout = check_keepout(block, core, pll[0]) if pll else (0, 0, 0, 0)
         columns, south_top, north_bottom = check_macros(block, core)
         check_channels(block, columns, core)
-        check_spares(block)
+        check_spares(block, args.changed)
         check_pins(block, die, keepout, south_top, north_bottom)
         check_chains(block)
 

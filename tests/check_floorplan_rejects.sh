@@ -9,7 +9,9 @@ echo "floorplan check rejected the bad input, as it must"
 # On copies of the placed layout, the spare distance must fail without the
 # group beside the front end, the spare wiring on an inverter with its output
 # on the tie net, and the lone channel's width once the memories move east.
-# Each item passes on the layout as placed.
+# A spare flop wired into the logic fails the spare wiring on a released
+# layout, and on a changed one (--changed) it counts as logic and its group
+# no longer gives flop reach. Each item passes on the layout as placed.
 set -u
 def=${1:-${BUILD_DIR:-build}/place/hpf.def}
 work=${2:-${BUILD_DIR:-build}/checks/rejects}
@@ -22,16 +24,19 @@ mkdir -p "$work"
 sed -f tests/cases/spare_group_removed.sed "$def" > "$work/spare_group_removed.def"
 sed -f tests/cases/spare_wired.sed "$def" > "$work/spare_wired.def"
 awk -f tests/cases/channel_narrowed.awk "$def" > "$work/channel_narrowed.def"
+awk -f tests/cases/spare_flop_used.awk "$def" > "$work/spare_flop_used.def"
 
 status=0
-for case in placed spare_group_removed spare_wired channel_narrowed; do
-  layout=$work/$case.def
+for case in placed spare_group_removed spare_wired channel_narrowed spare_flop_used spare_flop_used_changed; do
+  layout=$work/${case%_changed}.def
   [ "$case" = placed ] && layout=$def
+  changed=
+  [ "$case" != "${case%_changed}" ] && changed=--changed
   openroad -python -exit scripts/check_floorplan.py --design "$layout" \
     --lef "$platform/asap7_tech_1x_201209.lef" \
     $(for vt in L R SL; do echo "--lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done) \
     $(for macro in fakeram_256x64 fakeram_256x128 fakeregfile_32x46; do echo "--lef $platform/$macro.lef"; done) \
-    --lef views/ctrl_pll.lef > "$work/$case.txt" 2>&1
+    --lef views/ctrl_pll.lef $changed > "$work/$case.txt" 2>&1
 done
 
 expect() {
@@ -52,4 +57,14 @@ expect FAIL spare_group_removed spare_flop_distance_um
 expect FAIL spare_wired spare_inputs_not_tied
 expect FAIL spare_wired spare_outputs_connected
 expect FAIL channel_narrowed ct_channel_2_um
+expect FAIL spare_flop_used spare_inputs_not_tied
+expect PASS spare_flop_used_changed spare_inputs_not_tied
+expect PASS spare_flop_used_changed spare_outputs_connected
+expect FAIL spare_flop_used_changed spare_flop_distance_um
+if grep -q "1 spares in use by the change, counted as logic: spare_middle_8_flop$" "$work/spare_flop_used_changed.txt"; then
+  echo "spare_middle_8_flop on spare_flop_used_changed: in use, as it must"
+else
+  echo "spare_flop_used_changed does not name spare_middle_8_flop as in use, see $work/spare_flop_used_changed.txt"
+  status=1
+fi
 exit $status
