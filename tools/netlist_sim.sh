@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tools/netlist_sim.sh BENCH NETLIST LOG [PLUSARG...], for tests/BENCH.sv
+# NETLIST_SIM_SOURCES names more source files for the bench, and +define+NAME defines a macro
 set -u
 bench=$1
 netlist=$2
@@ -24,7 +25,7 @@ done
 timeout 600 poppy sim -nospecify --timescale 1ns/1ps --threads 2 \
   $(for model in "$cells"/*.v; do echo "-v $model"; done) \
   models/ctrl_pll.sv models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeregfile_32x46.sv \
-  "$netlist" "tests/$bench.sv" --top "$bench" "$@" > "$log" 2>&1
+  "$netlist" "tests/$bench.sv" ${NETLIST_SIM_SOURCES:-} --top "$bench" "$@" > "$log" 2>&1
 status=$?
 grep -v '^ *Time:' "$log" | tail -n 14
 exit $status
