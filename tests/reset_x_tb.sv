@@ -59,6 +59,11 @@ module reset_x_tb;
     .scan_out()
   );
 
+  // power-up values of the flops that have no reset, given by a generated module
+`ifdef POWER_UP_VALUES
+  reset_x_power_up u_power_up ();
+`endif
+
   always #(REF_HALF_PERIOD_NS) ref_clk = ~ref_clk;
   always #(RING_HALF_PERIOD_NS) ring_clk = ~ring_clk;
 
