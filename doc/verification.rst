@@ -464,6 +464,70 @@ models against the flat block's timing in both modes at SS, TT and FF, and the
 delivered constraints against the final timing within 1 ps. The figures are in
 the record of the run, ``runs/release_1_0.rst``.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 gives the configuration crossing a reset of its own, so a core
+reset or a loss of ``LOCK`` may begin and end anywhere in a stop of
+``ring_clk``. Its bench is the bench above with ``eco/model.patch`` and
+``eco/bench.patch``, applied with the RTL patch by ``make eco-sources``. The run
+list is the same twelve runs, and all of them pass on the patched RTL.
+
+The crossing model follows the pending state, the crossing reset and the ring's
+answer of *Configuration crossing* edge by edge, and numbers every
+configuration copy and statistics snapshot. A run fails when a copy or a
+snapshot is loaded twice, is loaded within the two edges of its synchronizer,
+or is dropped unloaded while the core is not pending, and every streamed read
+of ``requests`` must equal the count in the snapshot that the model holds in the
+ring's copy. The crossing reset and its answer have no reset, so the model
+knows them only after a core reset of at least 8 ``ring_clk`` edges and then 3
+``core_clk`` edges, which every start-up gives. The environment check of three
+``ring_clk`` edges in each core reset is gone, and the bench times the core
+reset of a loss of ``LOCK`` from its own copy of ``PLL_CTRL.EN`` and ``LOCK``.
+
+``ring_clock_stop`` holds the new cases, because the sign-off command allows
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Case
+     - Count
+     - What it adds
+   * - core reset inside the stop, six states, both levels, alone and with a
+       ring reset
+     - 24
+     - ``snoop_ready`` stays low past the initial pass until the clock runs
+   * - core reset released within two core cycles of the restart edge
+     - 30
+     - release on either side of the first rising edge, in each state
+   * - loss of lock inside a stop, in states 100, 111, 011 and 000, both
+       levels
+     - 8
+     - the PLL stopped and started again at consecutive ring edges
+   * - second core reset in a stop that froze the ring's answer to the first
+     - 4
+     - the core must not take that answer for the second reset
+   * - read and write in the first ring cycle after each reset
+     - 114
+     - the read against the ring's copy, the write in the first copy
+
+The first configuration load after each release is measured in running
+``ring_clk`` edges to the rise of ``req`` and in ``core_clk`` edges from there.
+The worst is the tenth ring edge and three core edges, for a second core reset
+in a stop, and the bench fails a load that comes later. With ``ring_clk``
+running through the reset it is the fourth ring edge.
+
+On the patched RTL the sign-off command's checks give 12 of 12 runs, line
+coverage 521 of 521, branch coverage 234 of 234, and mutants 30 of 30 and 19 of
+20 in control logic, the survivor being the bank tag-register phase. The runs
+take 3.8 s of RTL simulation. ``ring_clock_stop`` fails on the deliberate fault
+``tests/faults/crossing_release_1_0.patch``, which puts the crossing of release
+1.0 back, and on four of seven scratch faults of the crossing reset. The other
+three need metastable synchronizer stages to show. The run is recorded in
+*Bench of release 1.1*.
+
 Not run
 -------
 
@@ -479,5 +543,7 @@ Not run
   differs from the sign-off command's by a few picoseconds, and it does not run
   at TT.
 * The bench cannot show a torn statistics copy, which needs delays, so the rule
-  on core resets during a stopped ring clock is held by an environment check of
-  the stimulus, not by its effect.
+  of release 1.0 on core resets during a stopped ring clock is held by an
+  environment check of the stimulus, not by its effect. The release 1.1 bench
+  checks the timing of every load instead and models no metastability.
+* The release 1.1 bench has not run on netlists of release 1.1.
