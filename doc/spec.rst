@@ -456,15 +456,18 @@ last one has fallen and only falls after its own answer, so an answer still in
 flight from an earlier core reset, or from before a stop of ``ring_clk``, never
 ends a later one.
 
-A core reset therefore never moves ``ack`` before the ring has seen the reset,
-whether or not ``ring_clk`` runs. A transfer in flight when a core reset begins
-ends in one of two ways, and neither repeats a load or tears a copy.
+``ack`` falls at the asserting edge of a core reset and cannot rise again before
+the ring has seen the crossing reset and has held ``req`` low, whether or not
+``ring_clk`` runs. A transfer in flight when a core reset begins ends in one of
+two ways, and neither repeats a load or tears a copy. What decides is the
+ring's state just before the edge at which it first sees the crossing reset,
+since that edge still acts on it.
 
 .. list-table:: Transfer in flight at a core reset
    :header-rows: 1
    :widths: 40 60
 
-   * - State seen by the ring
+   * - Ring state before that edge
      - Outcome
    * - ``req`` high and the synchronized ``ack`` high
      - The ring completes the transfer with one statistics load, of the
@@ -474,7 +477,11 @@ ends in one of two ways, and neither repeats a load or tears a copy.
      - ``req`` is withdrawn. It falls with no statistics load, and the ring's
        statistics copy keeps the previous snapshot. A configuration load that
        the core made for it is undone by the core reset.
-   * - ``req`` low
+   * - ``req`` low and the synchronized ``ack`` low
+     - ``req`` rises at the edge at which the ring first sees the crossing
+       reset, with a fresh configuration copy, and is withdrawn at the next
+       edge. The core is pending and does not load it.
+   * - ``req`` low and the synchronized ``ack`` high
      - ``req`` stays low until the ring no longer sees the crossing reset.
 
 Every statistics load of the ring follows exactly one core load, of a snapshot
@@ -749,12 +756,13 @@ rise while the ring domain is still in reset, with the reset values of the ring
 registers in the core's copy (sampling off).
 
 The first configuration load after a core reset waits for the crossing reset to
-end, which needs ``ring_clk`` edges after the core reset has asserted. With
-``ring_clk`` running, it comes within the bound of `Configuration crossing`_
-counted from the release edge, and ``snoop_ready`` rises once that load and the
-initial pass are both done. If ``ring_clk`` is stopped at the release, the core
-runs on the reset values of the configuration (sampling off) and the load waits
-for the restart.
+end, which it can only do at the first working edge or later, and the ring then
+needs about three more edges to see the end and raise ``req``. Release 1.0
+could load at the first working edge. With ``ring_clk`` running, the load comes
+within the bound of `Configuration crossing`_ counted from the release edge,
+and ``snoop_ready`` rises once that load and the initial pass are both done. If
+``ring_clk`` is stopped at the release, the core runs on the reset values of the
+configuration (sampling off) and the load waits for the restart.
 
 Resets while ring_clk is stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,7 +883,12 @@ Release 1.1 adds the seven flops of the crossing reset
 ``u_crossing_ring.seen_q`` and the synchronizers ``u_crossing_ring.u_reset_sync``
 and ``u_crossing_core.u_seen_sync``). They are spare flops joined to the clock
 trees by the metal-only change, and they stay off the chains, so that the chains
-and the test patterns of release 1.0 stay valid. Scan does not test them.
+and the shift patterns of release 1.0 stay valid. Scan does not test them.
+Capture patterns of release 1.0 do not stay valid. The crossing's flops on the
+chains (``ack_q``, ``loaded_q``, ``cfg_q`` and ``snapshot_q`` in the core, and
+``req_q``, ``cfg_copy_q`` and ``stats_q`` in the ring, about 880 flops) capture
+values that depend on the new flops, so capture patterns must be generated again
+for release 1.1, or those bits masked.
 
 Clocking
 --------
