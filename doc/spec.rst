@@ -486,9 +486,12 @@ since that edge still acts on it.
 
 Every statistics load of the ring follows exactly one core load, of a snapshot
 that has been stable for the synchronizer delay, and the core loads at most once
-while ``req`` is high. With ``ring_clk`` running, the first configuration load
-after a core reset comes at most 10 ``ring_clk`` cycles after the later of the
-release edge and the restart of a stopped ``ring_clk``.
+while ``req`` is high. The first configuration load after a core reset comes at
+most three ``core_clk`` edges after the tenth running ``ring_clk`` edge, counted
+from the later of the release edge and the restart of a stopped ``ring_clk``.
+The tenth edge is needed only when a second core reset comes before the ring
+has seen the first one end. With ``ring_clk`` running through the reset,
+``req`` rises by the fourth edge.
 
 At power-up the crossing's flops that have no reset start at random. The first
 core reset brings the crossing to a single handshake, provided that
