@@ -2,6 +2,10 @@ read_db $::env(ECO_METAL_INPUT)
 set block [ord::get_db_block]
 set work $::env(ECO_METAL_DIR)
 
+# Without routing the connections alone are made, on a placed database for
+# the equivalence check.
+set route [expr {![info exists ::env(ECO_METAL_ROUTE)] || $::env(ECO_METAL_ROUTE)}]
+
 # cells as released
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -9,7 +13,7 @@ foreach inst [$block getInsts] {
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# patch rows of instance, pin and net
+# patch rows of instance, pin, net and, for a clock pin, the root of its tree
 set rows {}
 set handle [open $::env(ECO_METAL_PATCH)]
 foreach line [split [read $handle] \n] {
@@ -19,11 +23,38 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# The placed database has no clock-gate copies and no leaf nets yet. A row of a
+# copy is left out there, and a clock pin goes onto the net of its tree's root.
+proc root_net {block root} {
+  lassign [split $root /] name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  return [$iterm getNet]
+}
+
+set kept {}
+set skipped 0
+foreach row $rows {
+  lassign $row name pin net root
+  if {!$route && [$block findInst $name] eq "NULL" && [regexp {^(.*)_copy[0-9]+$} $name -> base]
+      && [$block findInst $base] ne "NULL"} {
+    incr skipped
+    continue
+  }
+  if {!$route && $root ne "" && [$block findNet $net] eq "NULL"} {
+    set net [[root_net $block $root] getName]
+  }
+  lappend kept [list $name $pin $net $root]
+}
+set rows $kept
+if {$skipped > 0} {
+  puts "eco: $skipped rows of clock-gate copies left out, which the database lacks"
+}
+
 # A spare may be used only while every input is on its group's tie net and its
 # output is open, and any other cell may only have an input moved to a new net.
 set spares [dict create]
 foreach row $rows {
-  lassign $row name pin net
+  lassign $row name pin net root
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
     utl::error FLW 801 "eco: the patch names $name/$pin, which the layout lacks"
@@ -46,10 +77,46 @@ dict for {name group} $spares {
   }
 }
 
+# A clock pin joins a leaf net of its register's tree, which must hang below
+# the root through buffers alone and never behind a clock gate.
+foreach row $rows {
+  lassign $row name pin net_name root
+  if {$root eq ""} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 806 "eco: the clock net $net_name of $name is not in the layout"
+  }
+  set top [root_net $block $root]
+  set path {}
+  while {$net ne $top} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
+    if {$master eq "" || [llength $path] > 32 || ![regexp {^(BUF|INV)} [$master getName]]} {
+      utl::error FLW 807 "eco: $net_name, the clock of $name, does not hang below $root through buffers alone"
+    }
+    lappend path [[$driver getInst] getName]
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
+  }
+  if {$route && [llength $path] == 0} {
+    utl::error FLW 808 "eco: $name would be clocked from the root net of $root, not from a leaf"
+  }
+  puts "eco: $name/$pin on $net_name, [llength $path] buffers below $root"
+}
+
 # global routes follow the edits from here
-# Without routing the connections alone are made, on a placed database for
-# the equivalence check.
-set route [expr {![info exists ::env(ECO_METAL_ROUTE)] || $::env(ECO_METAL_ROUTE)}]
 if {$route} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -57,12 +124,19 @@ if {$route} {
 
 # reconnect
 # The spares and their tie nets are held against repair, which also bars
-# connecting them, so the hold is lifted for the edit and set again after it.
-set held {}
-dict for {name group} $spares {
-  lappend held [$block findInst $name] [$block findNet ${group}_low]
+# connecting them, so every hold on what the rows name is lifted for the edit
+# and set again after it.
+set held [dict create]
+foreach row $rows {
+  lassign $row name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  foreach object [list [$block findInst $name] [$iterm getNet] [$block findNet $net_name]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      dict set held $object 1
+    }
+  }
 }
-foreach object $held {
+foreach object [dict keys $held] {
   $object setDoNotTouch 0
 }
 set touched [dict create]
@@ -83,8 +157,28 @@ foreach row $rows {
   $iterm connect $net
   dict set touched $net_name $net
 }
-foreach object $held {
+foreach object [dict keys $held] {
   $object setDoNotTouch 1
+}
+
+# Spare flops keep SE and SI on their tie net, so they stay off the scan chains
+# and the released chains shift as before.
+set flops 0
+dict for {name group} $spares {
+  set inst [$block findInst $name]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+      utl::error FLW 809 "eco: $name/$pin left its tie net, which would put the flop on a scan chain"
+    }
+  }
+  incr flops
+}
+if {$flops > 0} {
+  puts "eco: $flops spare flops connected by D, CLK and QN, with SE and SI left on their tie nets"
 }
 
 # gates left without a load keep their inputs and place
@@ -121,16 +215,43 @@ if {$changed > 0} {
 puts "eco: [dict size $spares] spares connected, $created nets created, [dict size $touched] nets touched"
 puts "eco: gates left without a load: [expr {[llength $dead] ? [join $dead {, }] : {none}}]"
 if {!$route} {
+  # The equivalence check pairs registers by name first, so on this copy each spare flop takes
+  # the name of the register it stands for, and a register that the changed synthesis named
+  # otherwise takes that name.
+  if {[info exists ::env(ECO_METAL_NAMES)]} {
+    set handle [open $::env(ECO_METAL_NAMES)]
+    set renamed 0
+    foreach line [split [read $handle] \n] {
+      if {$line eq "" || [string match #* $line]} {
+        continue
+      }
+      lassign [split $line \t] name new_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 810 "eco: $name, to be named $new_name, is not in the layout"
+      }
+      $inst rename $new_name
+      incr renamed
+    }
+    close $handle
+    puts "eco: $renamed cells take the names of the changed netlist's registers"
+  }
   write_db $::env(ECO_METAL_OUTPUT)
   exit
 }
 
 # route the touched nets again
+# A net keeps its non-default rule when its wires go, so a clock net is routed
+# again under the rule it had.
+set names [open $work/touched.txt w]
 foreach net [dict values $touched] {
+  set rule [$net getNonDefaultRule]
+  puts $names "[$net getName] [$net getSigType] [expr {$rule eq "NULL" ? "-" : [$rule getName]}]"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+close $names
 global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin without an access point, also on

@@ -1,8 +1,9 @@
 set mode $::env(ECO_METAL_MODE)
+set corners $::env(ECO_METAL_CORNERS)
 
-# libraries of both corners
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
+# libraries of each corner
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
@@ -10,7 +11,7 @@ foreach corner $::env(CORNERS) {
 read_db $::env(ECO_METAL_DB)
 
 # The kit has one set of extraction rules, so the same SPEF is read for each corner by name.
-foreach corner $::env(CORNERS) {
+foreach corner $corners {
   read_spef -corner $corner $::env(ECO_METAL_SPEF)
 }
 
@@ -20,8 +21,8 @@ read_sdc constraints/hpf_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # worst slack and misses at each corner
-foreach corner $::env(CORNERS) {
-  set line [format "timing: %-5s %-5s" $mode $corner]
+foreach corner $corners {
+  set line [format "timing: %-5s %-7s" $mode $corner]
   foreach side {max min} check {setup hold} {
     set misses [llength [sta::find_timing_paths -path_delay $side -slack_max 0 -scenes $corner \
                            -group_path_count 100000 -endpoint_path_count 1]]
@@ -30,17 +31,22 @@ foreach corner $::env(CORNERS) {
   puts $line
 }
 
-# paths into the changed pins
+# paths through the changed pins
+# The released layout has no path into a spare flop, which it leaves unclocked.
 foreach name $::env(ECO_METAL_PINS) {
   set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
   if {[llength $pin] != 1} {
     utl::error FLW 811 "timing: no pin $name"
   }
-  foreach corner $::env(CORNERS) {
-    set line [format "timing: %-5s %-5s %s" $mode $corner $name]
+  foreach corner $corners {
+    set line [format "timing: %-5s %-7s %s" $mode $corner $name]
     foreach side {max min} check {setup hold} {
-      set path [lindex [sta::find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
-      append line [format "  %s %.2f ps" $check [sta::time_sta_ui [$path slack]]]
+      set path [lindex [sta::find_timing_paths -through $pin -path_delay $side -scenes $corner] 0]
+      if {$path eq ""} {
+        append line "  $check none"
+      } else {
+        append line [format "  %s %.2f ps" $check [sta::time_sta_ui [$path slack]]]
+      }
     }
     puts $line
   }

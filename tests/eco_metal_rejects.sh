@@ -9,28 +9,29 @@ work=${3:-$base/rejects/eco_metal}
 rm -rf "$work"
 mkdir -p "$work"
 
+# usage: rtl_copy CASE FILE, a copy of rtl/ with the case's edit of one file
 rtl_copy() {
   mkdir -p "$work/$1"
   cp rtl/*.sv "$work/$1/"
-  sed -f "tests/cases/$1.sed" rtl/hpf_core.sv > "$work/$1/hpf_core.sv"
-  if cmp -s rtl/hpf_core.sv "$work/$1/hpf_core.sv"; then
+  sed -f "tests/cases/$1.sed" "rtl/$2" > "$work/$1/$2"
+  if cmp -s "rtl/$2" "$work/$1/$2"; then
     echo "tests/cases/$1.sed changed nothing in the RTL"
     exit 1
   fi
 }
 
-# a change that needs a new register
-rtl_copy eco_new_register
-if make --no-print-directory eco-metal-patch ECO_BASE="$base" ECO_RTL_DIR="$work/eco_new_register" \
-     ECO_METAL_DIR="$work/new_register" > "$work/new_register.log" 2>&1; then
-  echo "the patch step took a change that needs a new register"
+# a new register behind a clock gate, whose tree a spare flop may not join
+rtl_copy eco_gated_register hpf_crossing_core.sv
+if make --no-print-directory eco-metal-patch ECO_BASE="$base" ECO_RTL_DIR="$work/eco_gated_register" \
+     ECO_METAL_DIR="$work/gated_register" > "$work/gated_register.log" 2>&1; then
+  echo "the patch step took a new register behind a clock gate"
   exit 1
 fi
-grep -q 'needs a spare flop' "$work/new_register.log" || { tail -5 "$work/new_register.log"; exit 1; }
-grep '^eco:' "$work/new_register.log"
+grep -q 'clocked behind the clock gate' "$work/gated_register.log" || { tail -5 "$work/gated_register.log"; exit 1; }
+grep '^eco: the new' "$work/gated_register.log"
 
 # a change with no spare of its kind within 1 um
-rtl_copy eco_requests_enabled
+rtl_copy eco_requests_enabled hpf_core.sv
 if make --no-print-directory eco-metal-patch ECO_BASE="$base" ECO_RTL_DIR="$work/eco_requests_enabled" \
      ECO_METAL_DIR="$work/reach" ECO_SPARE_REACH=1 > "$work/reach.log" 2>&1; then
   echo "the patch step mapped a change onto spares more than 1 um away"
@@ -56,4 +57,4 @@ if ! grep -q '^FAIL  frozen' "$work/so_moved.log"; then
   exit 1
 fi
 grep -A2 '^FAIL  frozen' "$work/so_moved.log"
-echo "the patch step refused a new register and a spare out of reach, and the frozen comparison found the moved cell, as they must"
+echo "the patch step refused a gated new register and a spare out of reach, and the frozen comparison found the moved cell, as they must"
