@@ -341,22 +341,34 @@ $(VIEWS_DIR)/hpf_analog_supply_ir.rst: FORCE
 # metal-only change on the spare cells of a released layout
 # The changed RTL is synthesized as the release was, the logic that differs from the released
 # netlist is mapped onto the spare kinds and placed on the nearest free spares, and only the
-# nets whose pins changed are routed again. No cell is added, moved or resized.
+# nets whose pins changed are routed again. No cell is added, moved or resized. A new register
+# takes a spare flop, whose clock joins the nearest leaf net of its register's tree.
 ECO_RTL_DIR :=
+ECO_DESIGN :=
 ECO_BASE := $(BUILD_DIR)
 ECO_METAL_DIR := $(BUILD_DIR)/eco_metal
 ECO_SPARE_REACH := 40
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_RTL_FILES = $(if $(ECO_DESIGN),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)),$(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES)))
 ECO_BASE_RESULTS = $(abspath $(ECO_BASE))/orfs/results/asap7/hpf/base
 ECO_METAL_WORK = $(abspath $(ECO_METAL_DIR))/orfs
 ECO_METAL_RESULTS = $(ECO_METAL_WORK)/results/asap7/hpf/eco_metal
 ECO_METAL_FLOW = $(ORFS) WORK_HOME=$(ECO_METAL_WORK) FLOW_VARIANT=eco_metal
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The stock flow names the slow and fast libraries, and the typical ones are given here.
+ECO_METAL_CORNERS := slow typical fast
+TYPICAL_LIBERTY := $(foreach vt,LVT RVT SLVT,\
+                     $(foreach group,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+                   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(KIT_LIB_DIR)/$(macro).lib) \
+                   $(CURDIR)/views/ctrl_pll_tt.lib
+
 # $(1) database, $(2) parasitics, $(3) name of the run
 define eco_metal_timing
 	for mode in func shift; do \
 	  ECO_METAL_MODE=$$mode ECO_METAL_DB=$(1) ECO_METAL_SPEF=$(2) ECO_METAL_PINS='$(ECO_METAL_PINS)' \
+	    ECO_METAL_CORNERS='$(ECO_METAL_CORNERS)' TYPICAL_LIB_FILES='$(strip $(TYPICAL_LIBERTY))' \
 	    $(ECO_METAL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal_timing.tcl RUN_LOG_NAME_STEM=timing_$(3)_$$mode \
 	    > $(ECO_METAL_DIR)/timing/$(3)_$$mode.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/timing/$(3)_$$mode.log; exit 1; }; \
 	  grep '^timing:' $(ECO_METAL_DIR)/timing/$(3)_$$mode.log | sed 's/^timing:/timing: $(3)/'; \
@@ -364,25 +376,50 @@ define eco_metal_timing
 endef
 
 # the patch alone: synthesis, the logic that differs, its mapping and the spares it takes
+# The patch is checked against the placed netlist of the release as well, on which the
+# equivalence check makes it.
+ECO_METAL_SPARES = python3 scripts/eco_patch.py spares --liberty $(SLOW_LIBERTY) --released $(ECO_BASE)/final/hpf.v \
+  --placed $(ECO_METAL_DIR)/patch/placed.v --changed $(ECO_METAL_DIR)/synth/hpf.v \
+  --def $(ECO_BASE)/final/hpf.def --lef $(CELL_LEFS) --mapped $(ECO_METAL_DIR)/patch/mapped.v \
+  --ports $(ECO_METAL_DIR)/patch/ports.json --patch $(ECO_METAL_DIR)/patch/patch.tsv \
+  --summary $(ECO_METAL_DIR)/patch/spares.json --names $(ECO_METAL_DIR)/patch/names.tsv --reach $(ECO_SPARE_REACH)
+
 .PHONY: eco-metal-patch
 eco-metal-patch:
-	test -n "$(ECO_RTL_DIR)" || { echo "eco: name the folder of the changed RTL in ECO_RTL_DIR"; exit 1; }
-	rm -rf $(ECO_METAL_DIR)
+	test -n "$(ECO_RTL_DIR)$(ECO_DESIGN)" || { echo "eco: name the changed RTL in ECO_RTL_DIR or ECO_DESIGN"; exit 1; }
+	rm -rf $(addprefix $(ECO_METAL_DIR)/,synth patch final orfs timing eqcheck route.log route.txt route.drc route.antenna \
+	  touched.txt finish.log)
 	mkdir -p $(ECO_METAL_DIR)/synth $(ECO_METAL_DIR)/patch
 	$(GATESYN) tools/synth.tcl $(ECO_METAL_DIR)/synth constraints/hpf_func.sdc $(ECO_RTL_FILES) \
 	  > $(ECO_METAL_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/synth/synth.log; exit 1; }
+	DB=$(ECO_BASE_RESULTS)/3_place.odb NETLIST=$(ECO_METAL_DIR)/patch/placed.v REMOVE_PORTS= \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_netlist.tcl > $(ECO_METAL_DIR)/patch/placed.log 2>&1
 	python3 scripts/eco_patch.py cone --liberty $(SLOW_LIBERTY) --released $(ECO_BASE)/final/hpf.v \
-	  --changed $(ECO_METAL_DIR)/synth/hpf.v --cone $(ECO_METAL_DIR)/patch/cone.v --ports $(ECO_METAL_DIR)/patch/ports.json \
+	  --placed $(ECO_METAL_DIR)/patch/placed.v --changed $(ECO_METAL_DIR)/synth/hpf.v \
+	  --cone $(ECO_METAL_DIR)/patch/cone.v --ports $(ECO_METAL_DIR)/patch/ports.json \
 	  | tee $(ECO_METAL_DIR)/patch/cone.log
 	$(GATESYN) tools/eco_map.tcl $(ECO_METAL_DIR)/patch/cone.v $(ECO_METAL_DIR)/patch/mapped.v \
 	  > $(ECO_METAL_DIR)/patch/map.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/patch/map.log; exit 1; }
-	python3 scripts/eco_patch.py spares --liberty $(SLOW_LIBERTY) --released $(ECO_BASE)/final/hpf.v \
-	  --def $(ECO_BASE)/final/hpf.def --lef $(CELL_LEFS) --mapped $(ECO_METAL_DIR)/patch/mapped.v \
-	  --ports $(ECO_METAL_DIR)/patch/ports.json --patch $(ECO_METAL_DIR)/patch/patch.tsv --reach $(ECO_SPARE_REACH) \
-	  | tee $(ECO_METAL_DIR)/patch/spares.log
+	$(ECO_METAL_SPARES) | tee $(ECO_METAL_DIR)/patch/spares.log
+	touch $(ECO_METAL_DIR)/patch/pads.txt
+
+ECO_METAL_VARS = ECO_RTL_DIR=$(ECO_RTL_DIR) ECO_DESIGN=$(ECO_DESIGN) ECO_BASE=$(ECO_BASE) ECO_METAL_DIR=$(ECO_METAL_DIR) \
+                 ECO_SPARE_REACH=$(ECO_SPARE_REACH) THREADS=$(THREADS)
 
 .PHONY: eco-metal
 eco-metal: eco-metal-patch
+	$(MAKE) --no-print-directory eco-metal-layout eco-metal-timing $(ECO_METAL_VARS)
+	for round in $$(seq $(ECO_PAD_ROUNDS)); do \
+	  pads=$$(cat $(ECO_METAL_DIR)/patch/pads.txt); \
+	  $(MAKE) --no-print-directory eco-metal-pad $(ECO_METAL_VARS) || exit 1; \
+	  test "$$(cat $(ECO_METAL_DIR)/patch/pads.txt)" != "$$pads" || break; \
+	done
+	$(MAKE) --no-print-directory eco-metal-equivalence $(ECO_METAL_VARS)
+
+# connections and routing on the released final database, then the stock final and GDS steps
+.PHONY: eco-metal-layout
+eco-metal-layout:
+	rm -rf $(ECO_METAL_WORK) $(ECO_METAL_DIR)/final
 	mkdir -p $(ECO_METAL_DIR)/final $(ECO_METAL_RESULTS) $(ECO_METAL_WORK)/logs/asap7/hpf/eco_metal
 	ECO_METAL_INPUT=$(ECO_BASE_RESULTS)/6_final.odb ECO_METAL_PATCH=$(abspath $(ECO_METAL_DIR))/patch/patch.tsv \
 	  ECO_METAL_DIR=$(abspath $(ECO_METAL_DIR)) ECO_METAL_OUTPUT=$(ECO_METAL_RESULTS)/5_route.odb \
@@ -394,11 +431,40 @@ eco-metal: eco-metal-patch
 	DB=$(ECO_METAL_RESULTS)/6_final.odb DEF=$(ECO_METAL_DIR)/final/hpf.def $(LAYPNR) -exit -no_init -threads $(THREADS) \
 	  flow/write_def.tcl > $(ECO_METAL_DIR)/final/write_def.log 2>&1
 	for kind in odb v gds spef; do cp $(ECO_METAL_RESULTS)/6_final.$$kind $(ECO_METAL_DIR)/final/hpf.$$kind; done
-	$(MAKE) --no-print-directory eco-metal-timing eco-metal-equivalence ECO_RTL_DIR=$(ECO_RTL_DIR) ECO_BASE=$(ECO_BASE) \
-	  ECO_METAL_DIR=$(ECO_METAL_DIR) THREADS=$(THREADS)
 
-# timing of the released and the changed layout, both modes at both corners
-ECO_METAL_PINS = $(shell awk -F'\t' '!/^\#/ && $$1 !~ /^spare_/ {print $$1 "/" $$2}' $(ECO_METAL_DIR)/patch/patch.tsv 2>/dev/null)
+# hold pads of the spare flops
+# A spare flop whose data pin keeps less hold slack than ECO_HOLD_MARGIN in the stage's own timing
+# gets one more spare buffer in front of it, and the layout and its timing are done again. In shift
+# both trees run from test_clk, so a new flop on a crossing has a hold check as the released
+# crossings have, which the post-route repair padded with buffers of its own.
+ECO_HOLD_MARGIN := 5
+ECO_PAD_ROUNDS := 2
+
+.PHONY: eco-metal-pad
+eco-metal-pad:
+	awk -v margin=$(ECO_HOLD_MARGIN) ' \
+	  FILENAME ~ /pads.txt$$/ { split($$0, pad, "="); count[pad[1]] = pad[2]; next } \
+	  $$4 ~ /^spare_.*_flop\/D$$/ && $$NF == "ps" && $$(NF - 1) + 0 < margin { split($$4, pin, "/"); low[pin[1]] = 1 } \
+	  END { for (flop in count) if (!(flop in low)) print flop "=" count[flop]; \
+	        for (flop in low) print flop "=" count[flop] + 1 }' \
+	  $(ECO_METAL_DIR)/patch/pads.txt $(ECO_METAL_DIR)/timing/changed_*.log | sort > $(ECO_METAL_DIR)/patch/pads.new
+	if cmp -s $(ECO_METAL_DIR)/patch/pads.new $(ECO_METAL_DIR)/patch/pads.txt; then \
+	  rm $(ECO_METAL_DIR)/patch/pads.new; \
+	  pads=$$(tr '\n' ' ' < $(ECO_METAL_DIR)/patch/pads.txt); \
+	  echo "eco: no spare flop keeps less than $(ECO_HOLD_MARGIN) ps of hold, pads $${pads:-none}"; \
+	else \
+	  mv $(ECO_METAL_DIR)/patch/pads.new $(ECO_METAL_DIR)/patch/pads.txt; \
+	  echo "eco: hold pads $$(cat $(ECO_METAL_DIR)/patch/pads.txt | tr '\n' ' ')"; \
+	  $(ECO_METAL_SPARES) --pad $$(cat $(ECO_METAL_DIR)/patch/pads.txt) > $(ECO_METAL_DIR)/patch/spares.log \
+	    || { cat $(ECO_METAL_DIR)/patch/spares.log; exit 1; }; \
+	  grep 'hold pad' $(ECO_METAL_DIR)/patch/spares.log; \
+	  $(MAKE) --no-print-directory eco-metal-layout eco-metal-timing $(ECO_METAL_VARS); \
+	fi
+
+# timing of the released and the changed layout, both modes at SS, TT and FF, with the paths
+# through every moved pin and into the data pin of every spare flop taken
+ECO_METAL_PINS = $(shell awk -F'\t' '!/^\#/ && ($$1 !~ /^spare_/ || ($$1 ~ /_flop$$/ && $$2 == "D")) {print $$1 "/" $$2}' \
+                   $(ECO_METAL_DIR)/patch/patch.tsv 2>/dev/null)
 
 .PHONY: eco-metal-timing
 eco-metal-timing:
@@ -410,12 +476,15 @@ eco-metal-timing:
 # The checker finds no relation between the registers of a netlist after the clock tree, whose
 # clock gates have copies, and that of the release fails alike. So the patch is made on the
 # released placed database, connections only, and that netlist is proved as the release's was.
+# There a spare flop's clock goes onto the root net of its tree, which has no leaves yet, and the
+# spare flops and renamed registers take the changed netlist's names.
 .PHONY: eco-metal-equivalence
 eco-metal-equivalence:
 	rm -rf $(ECO_METAL_DIR)/eqcheck
 	mkdir -p $(ECO_METAL_DIR)/eqcheck/in
 	ECO_METAL_INPUT=$(ECO_BASE_RESULTS)/3_place.odb ECO_METAL_PATCH=$(ECO_METAL_DIR)/patch/patch.tsv \
 	  ECO_METAL_DIR=$(ECO_METAL_DIR)/eqcheck ECO_METAL_OUTPUT=$(ECO_METAL_DIR)/eqcheck/placed.odb ECO_METAL_ROUTE=0 \
+	  ECO_METAL_NAMES=$(ECO_METAL_DIR)/patch/names.tsv \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_metal.tcl > $(ECO_METAL_DIR)/eqcheck/patch.log 2>&1 \
 	  || { tail -20 $(ECO_METAL_DIR)/eqcheck/patch.log; exit 1; }
 	DB=$(ECO_METAL_DIR)/eqcheck/placed.odb NETLIST=$(ECO_METAL_DIR)/eqcheck/in/net.v REMOVE_PORTS=scan_out \
@@ -445,3 +514,44 @@ eco-metal-equivalence:
 	cd $$(realpath $(ECO_METAL_DIR)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(ECO_METAL_DIR)/eqcheck/eqcheck.log
+	touch $(ECO_METAL_DIR)/eqcheck/pass
+
+# release 1.1: the crossing's reset as a metal-only change of the released layout
+# The patched RTL of eco.mk is carried onto the spare cells of the layout in BUILD_DIR, and every
+# result lands in the change's own folder. The inputs are summed into a stamp, so that a second
+# call with nothing changed does nothing.
+ECO11_LAYOUT_DIR := $(BUILD_DIR)/eco_1_1
+ECO11_SUMMARY := $(ECO11_LAYOUT_DIR)/summary.txt
+ECO11_LAYOUT_INPUTS = $(ECO11_DESIGN) $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO11_DESIGN)) \
+                      scripts/eco_patch.py tools/eco_map.tcl tools/synth.tcl tools/flow.mk flow/eco_metal.tcl \
+                      flow/eco_metal_timing.tcl flow/write_def.tcl flow/write_netlist.tcl flow/config.mk \
+                      constraints/hpf_func.sdc constraints/hpf_shift.sdc constraints/hpf_common.sdc \
+                      views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib \
+                      $(FINAL_DEF) $(FINAL_NETLIST) $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef \
+                      $(ORFS_RESULTS)/6_final.sdc $(ORFS_RESULTS)/3_place.odb
+
+.PHONY: eco11-layout
+eco11-layout: $(ECO11_SUMMARY)
+
+$(STAMP_DIR)/eco11_layout: eco-sources FORCE
+	$(call content_stamp,$(ECO11_LAYOUT_INPUTS),'$(TOOL_VERSIONS)' '$(ECO_SPARE_REACH)')
+
+$(ECO11_SUMMARY): $(STAMP_DIR)/eco11_layout
+	rm -f $@
+	$(MAKE) --no-print-directory eco-metal ECO_DESIGN=$(ECO11_DESIGN) ECO_BASE=$(BUILD_DIR) \
+	  ECO_METAL_DIR=$(ECO11_LAYOUT_DIR) THREADS=$(THREADS) > $(ECO11_LAYOUT_DIR)/eco_metal.log 2>&1 \
+	  || { tail -20 $(ECO11_LAYOUT_DIR)/eco_metal.log; exit 1; }
+	{ echo "release 1.1 on the layout of $(FINAL_DEF), sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16)"; \
+	  echo "final DEF $(ECO11_LAYOUT_DIR)/final/hpf.def, sha256 $$(sha256sum $(ECO11_LAYOUT_DIR)/final/hpf.def | cut -c1-16)"; \
+	  grep -h '^eco:' $(ECO11_LAYOUT_DIR)/patch/cone.log $(ECO11_LAYOUT_DIR)/patch/spares.log $(ECO11_LAYOUT_DIR)/route.log; \
+	  echo "nets routed again:"; sed 's/^/  /' $(ECO11_LAYOUT_DIR)/touched.txt; \
+	  grep -h '^timing:' $(ECO11_LAYOUT_DIR)/timing/released_*.log | sed 's/^timing:/timing: released/'; \
+	  grep -h '^timing:' $(ECO11_LAYOUT_DIR)/timing/changed_*.log | sed 's/^timing:/timing: changed/'; \
+	  awk '/^timing:/ { for (i = 2; i <= NF; i++) if ($$i == "endpoints") misses += $$(i - 1) } \
+	    END { print "timing: " misses + 0 " endpoints below 0 in the changed layout, both modes at SS, TT and FF" }' \
+	    $(ECO11_LAYOUT_DIR)/timing/changed_*.log; \
+	  echo "equivalence of the patched placed netlist with the patched RTL:"; \
+	  tail -3 $(ECO11_LAYOUT_DIR)/eqcheck/eqcheck.log; } > $@.new
+	test -f $(ECO11_LAYOUT_DIR)/eqcheck/pass
+	mv $@.new $@
+	cat $@
