@@ -174,6 +174,9 @@ moved one site east (``tests/cases/frozen_cell_moved.awk``).
            fail base_layers: 2 changes: _38572_ (INVx1_ASAP7_75t_R gone from 9.288 98.82 R0),
            _38572_ (INVx1_ASAP7_75t_R new at 9.342 98.82 R0)
 
+The stage has since taken new registers on spare flops, and its refused case of a new
+register is now one behind a clock gate (run record *Release 1.1 metal-only layout*).
+
 Not checked
 -----------
 

@@ -27,3 +27,4 @@ closure_record,2026-12-26,cd383d3,sign-off with --record on the main build (SIGN
 release-1.0-bars,2026-12-26,ae76cb1,sign-off with --release on the main build (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst
 release-1.0,2026-12-26,3a244d8,sign-off from a clean checkout (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst
 eco_1_1_bench,2026-12-26,02d37f8,release 1.1 bench on the patched RTL (sign-off lock design bench coverage mutants),,,,,,,,runs/eco_1_1_bench.rst
+eco_1_1_layout,2026-12-26,b054635,metal-only change of release 1.1 on the release layout (sign-off frozen routing slack equiv),125.0,0.0,2.5,,0,,40242,runs/eco_1_1_layout.rst
