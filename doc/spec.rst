@@ -1654,18 +1654,28 @@ spare of its kind to the centre of the pins it joins, at most 40 um away
 left without a load keeps its place and its inputs. Only the nets whose pins
 changed lose their wires, and they are routed again between an incremental
 global route and a detailed route. The layout is then extracted and timed in
-both modes at SS and FF, like the release.
+both modes at SS, TT and FF, like the release.
 
-The change is refused when it needs a new register (a spare flop would have
-to join the clock tree and a scan chain), a cell that no group holds, a spare
-beyond the reach, or a new connection at an output port.
+A new register takes the nearest free spare SDFHx1 to the centre of the pins it
+joins. Its clock pin joins the leaf net of its own clock tree that clocks the
+nearest flop of the same clock, and the leaf must hang below the tree's root
+through buffers alone, never behind a clock gate. Its scan pins stay on the
+group's tie net, so the flop joins no scan chain and the released chains keep
+their lengths. A spare flop that keeps less than 5 ps of hold at any corner gets
+a spare buffer in front of its data pin, for at most two rounds.
+
+The change is refused when it needs a register behind a clock gate, a cell
+that no group holds, a spare beyond the reach, or a new connection at an output
+port.
 
 A metal-only change is accepted when the released placed netlist with the
 same connections is proved equal to the changed RTL, the final netlist equal
 to the synthesis of the changed RTL, the router leaves no violation and no
-open net, setup and hold are met in both modes at SS and FF, and a comparison
-with the released DEF finds the cells, their places and the layers V7 to M9
-unchanged.
+open net, setup and hold are met in both modes at SS, TT and FF, and a
+comparison with the released DEF finds the cells, their places and the layers
+V7 to M9 unchanged. For the proof, the copy gives each spare flop its
+register's name, because the equivalence checker finds no correspondence for a
+register under a spare's name.
 
 Size
 ----
