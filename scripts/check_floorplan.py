@@ -582,11 +582,15 @@ def check_spares(block, changed):
     # it: a flop to a group with a free spare flop, any other cell to a group
     # with a free gate.
     places = {"gate": [], "flop": []}
+    placed = {"gate": [], "flop": []}
     lacking = {"gate": [], "flop": []}
     for name, cells in groups.items():
         points = [centre(block, inst) for inst in cells]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         for kind in ("gate", "flop"):
+            if any(is_flop(inst.getMaster()) == (kind == "flop") and inst.getMaster().getType() not in TIE_TYPES
+                   for inst in cells):
+                placed[kind].append(middle)
             if any(is_flop(inst.getMaster()) == (kind == "flop") and inst.getMaster().getType() not in TIE_TYPES
                    for inst in free[name]):
                 places[kind].append(middle)
@@ -595,11 +599,13 @@ def check_spares(block, changed):
     for kind in ("gate", "flop"):
         cells = [inst for inst in logic if is_flop(inst.getMaster()) == (kind == "flop")]
         worst = (0.0, None)
+        as_placed = 0.0
         for inst in cells:
             x, y = centre(block, inst)
             distance = min((abs(x - gx) + abs(y - gy) for gx, gy in places[kind]), default=float("inf"))
             if distance > worst[0]:
                 worst = (distance, inst)
+            as_placed = max(as_placed, min((abs(x - gx) + abs(y - gy) for gx, gy in placed[kind]), default=float("inf")))
         where = ""
         if worst[1] is not None and places[kind]:
             x, y = centre(block, worst[1])
@@ -607,6 +613,7 @@ def check_spares(block, changed):
         print(f"      {len(cells)} {kind} cells, {len(places[kind])} groups with a free spare {kind}{where}")
         if lacking[kind]:
             print(f"      groups without a free spare {kind}: {' '.join(sorted(lacking[kind]))}")
+            print(f"      {as_placed:.1f} um to the nearest group with a spare {kind} in use or free, as placed")
         report(f"spare_{kind}_distance_um", f"{worst[0]:.1f}", f"at most {SPARE_DISTANCE_UM}",
                bool(cells) and worst[0] <= SPARE_DISTANCE_UM)
 
