@@ -25,5 +25,59 @@ $(BUILD_DIR)/ct_bank_%/PASS: $(CT_FILES)
 	@mkdir -p $(BUILD_DIR)
 	$(SBY) -f --prefix $(BUILD_DIR)/ct_bank ct_bank.sby $*
 
+# configuration crossing, on the patched RTL of release 1.1 and on release 1.0 as released
+CROSSING_RTL ?= $(abspath $(BUILD_DIR)/../eco_1_1/src/rtl)
+RELEASE_RTL := ../rtl
+CROSSING_MODULES := hpf_pkg.sv hpf_sync.sv hpf_clock_gate.sv hpf_crossing_core.sv hpf_crossing_ring.sv
+CROSSING_FILES := crossing.sby crossing_models.v hpf_crossing_formal.sv crossing_trace.py
+
+CROSSING_CHECKS := spec_copy spec_once spec_handshake free_copy free_once free_handshake
+CROSSING_BOUNDS := bound bound_time bound_time_long bound_time_short
+CROSSING_WORST := bound_worst bound_time_long_worst bound_time_short_worst
+
+# faults of the release 1.1 logic and the tasks that must catch each
+CROSSING_FAULTS := reset_cleared no_answer_wait load_pending ack_pending req_not_held
+CROSSING_CATCH_reset_cleared := $(CROSSING_CHECKS)
+CROSSING_CATCH_no_answer_wait := $(CROSSING_CHECKS)
+CROSSING_CATCH_load_pending := spec_copy spec_once free_copy free_once
+CROSSING_CATCH_ack_pending := free_once
+CROSSING_CATCH_req_not_held := bound
+
+.PHONY: crossing crossing-bound crossing-release-1-0 crossing-release-1-0-rule crossing-faults
+
+crossing: $(CROSSING_CHECKS:%=$(BUILD_DIR)/crossing_%/PASS) $(BUILD_DIR)/crossing_cover/PASS
+
+crossing-bound: $(CROSSING_BOUNDS:%=$(BUILD_DIR)/crossing_%/PASS) $(CROSSING_WORST:%=$(BUILD_DIR)/crossing_%/FAIL)
+
+crossing-release-1-0: $(addprefix $(BUILD_DIR)/crossing_release_1_0_,copy/FAIL once/FAIL handshake/FAIL)
+
+crossing-release-1-0-rule: $(addprefix $(BUILD_DIR)/crossing_release_1_0_rule_,copy/PASS once/PASS handshake/PASS)
+
+crossing-faults: $(CROSSING_FAULTS:%=crossing-fault-%)
+
+$(BUILD_DIR)/crossing_%/PASS: $(CROSSING_FILES) $(CROSSING_MODULES:%=$(CROSSING_RTL)/%)
+	@mkdir -p $(BUILD_DIR)
+	CROSSING_RTL=$(abspath $(CROSSING_RTL)) $(SBY) -f -d $(@D) crossing.sby $*
+
+$(BUILD_DIR)/crossing_release_1_0_%/PASS: $(CROSSING_FILES) $(CROSSING_MODULES:%=$(RELEASE_RTL)/%)
+	@mkdir -p $(BUILD_DIR)
+	CROSSING_RTL=$(abspath $(RELEASE_RTL)) $(SBY) -f -d $(@D) crossing.sby release_1_0_$*
+
+# a task that must fail passes here only on FAIL, because an elaboration error ends in ERROR
+$(BUILD_DIR)/crossing_%/FAIL: $(CROSSING_FILES) $(CROSSING_MODULES:%=$(CROSSING_RTL)/%)
+	@mkdir -p $(BUILD_DIR)
+	CROSSING_RTL=$(abspath $(CROSSING_RTL)) $(SBY) -f -d $(@D) crossing.sby $* > /dev/null || true
+	@test -f $@ || { echo "crossing_$*: must fail, ended $$(cat $(@D)/status)"; exit 1; }
+	python3 crossing_trace.py $(@D)/engine_0/trace.vcd > $(@D)/trace.txt
+
+$(BUILD_DIR)/crossing_release_1_0_%/FAIL: $(CROSSING_FILES) $(CROSSING_MODULES:%=$(RELEASE_RTL)/%)
+	@mkdir -p $(BUILD_DIR)
+	CROSSING_RTL=$(abspath $(RELEASE_RTL)) $(SBY) -f -d $(@D) crossing.sby release_1_0_$* > /dev/null || true
+	@test -f $@ || { echo "crossing_release_1_0_$*: must fail, ended $$(cat $(@D)/status)"; exit 1; }
+	python3 crossing_trace.py $(@D)/engine_0/trace.vcd > $(@D)/trace.txt
+
+crossing-fault-%: crossing_fault_%.sed $(CROSSING_FILES) $(CROSSING_MODULES:%=$(CROSSING_RTL)/%)
+	SBY=$(SBY) ./crossing_fault.sh $(CROSSING_RTL) $(BUILD_DIR)/crossing_fault_$* crossing_fault_$*.sed $(CROSSING_CATCH_$*)
+
 clean:
 	rm -rf $(BUILD_DIR)

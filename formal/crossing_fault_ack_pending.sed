@@ -1,0 +1,1 @@
+s/^    if (rst || reset_pending_q) begin$/    if (rst) begin/

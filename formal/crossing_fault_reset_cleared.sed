@@ -1,0 +1,1 @@
+s/^    crossing_reset_q <= reset_pending_q \&\& /    crossing_reset_q <= !rst \&\& reset_pending_q \&\& /
