@@ -28,3 +28,4 @@ release-1.0-bars,2026-12-26,ae76cb1,sign-off with --release on the main build (S
 release-1.0,2026-12-26,3a244d8,sign-off from a clean checkout (SIGNOFF PASS),125.0,0.0,2.5,0,0,48860,40242,runs/release_1_0.rst
 eco_1_1_bench,2026-12-26,02d37f8,release 1.1 bench on the patched RTL (sign-off lock design bench coverage mutants),,,,,,,,runs/eco_1_1_bench.rst
 eco_1_1_layout,2026-12-26,b054635,metal-only change of release 1.1 on the release layout (sign-off frozen routing slack equiv),125.0,0.0,2.5,,0,,40242,runs/eco_1_1_layout.rst
+eco_1_1_formal,2026-12-26,3f94022,formal proof of the release 1.1 crossing (six proofs PASS and release 1.0 FAIL without its rule),,,,,,,,runs/eco_1_1_formal.rst
