@@ -5,7 +5,7 @@ The crossing reset of release 1.1 was proved on the patched RTL that
 ``make eco-sources`` writes from the RTL patch of commit afc4b4c, with the
 harness, tasks and faults of commit 3f94022. Release 1.0's crossing was read
 from ``rtl/`` as released. The model, the modes and the properties are
-described in the formal proofs notes (*Configuration crossing*). All tasks ran
+described in *Formal proofs*, section *Configuration crossing*. All tasks ran
 side by side on 8 jobs and took 1 min 58 s of wall time together, into
 ``build-eco11formal/final``:
 
