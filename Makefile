@@ -62,9 +62,13 @@ gds: $(FINAL_GDS)
 # abstract, timing models, netlist, layout, parasitics and constraints in build/views
 views: $(VIEWS)
 
-# the views and their checks: abstract and models, models against the flat timing, constraints
+# the views and their checks: abstract and models, models against the flat timing, constraints,
+# for release 1.0 and then for release 1.1 (eco.mk)
 handoff: views
-	$(MAKE) --no-print-directory check-views check-model check-handoff-sdc
+	status=0; \
+	$(MAKE) --no-print-directory check-views check-model check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-eco11 || status=1; \
+	exit $$status
 
 # timing models of the block
 # One session for each mode and corner measures the arcs of every port on the final layout,

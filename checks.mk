@@ -1,7 +1,17 @@
-# own checks of the final layout, after the sign-off command
+# own checks of a final layout, after the sign-off command
+SIGNOFF_CONFIG := signoff/hpf.toml
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/hpf
 CHECKS_DIR := $(BUILD_DIR)/checks
 SCAN_CHAINS := $(ORFS_REPORTS)/scan_chains.txt
+ANALOG_IR_REPORT := doc/analog_supply_ir.rst
+SPARES_CHANGED :=
+
+# The checks and the views read the release's layout unless a sub-make is given these variables,
+# for the layout in $(1) (final/, orfs/ with the flow variant $(2)) and the sign-off run in $(3).
+layout_at = FINAL_NETLIST=$(1)/final/hpf.v FINAL_DEF=$(1)/final/hpf.def FINAL_GDS=$(1)/final/hpf.gds \
+            ORFS_WORK=$(abspath $(1))/orfs ORFS_RESULTS=$(abspath $(1))/orfs/results/asap7/hpf/$(2) \
+            SIGNOFF_DIR=$(3) CHECKS_DIR=$(1)/checks VIEWS_DIR=$(1)/views MODEL_DIR=$(1)/models \
+            ANALOG_IR_REPORT=$(1)/checks/analog_supply_ir.rst
 CLOCK_CHECKS := $(foreach corner,SS TT FF,clock-check-func-$(corner)) $(foreach corner,SS FF,clock-check-shift-$(corner))
 
 .PHONY: own-checks own-checks-rejects scan-shift reset-x vt-share clock-check $(CLOCK_CHECKS) analog-ir check-routed
@@ -13,9 +23,25 @@ scan-shift:
 	tools/netlist_sim.sh scan_shift_tb $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift.log \
 	  $$(awk '/end flops/ { printf "+length%d=%d ", chain++, $$3 }' $(SCAN_CHAINS))
 
+# Flops without a reset (the crossing reset of release 1.1) stay unknown in a four-state simulation,
+# so they start from each pattern of POWER_UP_PATTERNS in turn, one bit a flop in name order.
+POWER_UP_NAMES :=
+POWER_UP_REGISTERS :=
+POWER_UP_PATTERNS :=
+
 reset-x:
 	mkdir -p $(CHECKS_DIR)
+ifeq ($(POWER_UP_PATTERNS),)
 	tools/netlist_sim.sh reset_x_tb $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x.log
+else
+	for values in $(POWER_UP_PATTERNS); do \
+	  python3 scripts/power_up_values.py --names $(POWER_UP_NAMES) $(foreach register,$(POWER_UP_REGISTERS),--register '$(register)') \
+	    --values $$values --out $(CHECKS_DIR)/power_up_$$values.sv && \
+	  NETLIST_SIM_SOURCES=$(CHECKS_DIR)/power_up_$$values.sv \
+	    tools/netlist_sim.sh reset_x_tb $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x_$$values.log +define+POWER_UP_VALUES \
+	    || exit 1; \
+	done
+endif
 
 vt-share:
 	python3 scripts/check_vt_share.py $(FINAL_DEF)
@@ -33,12 +59,13 @@ $(CLOCK_CHECKS): clock-check-%:
 	exit $$status
 
 analog-ir:
-	python3 scripts/analog_supply_ir.py --run $(SIGNOFF_DIR) --output doc/analog_supply_ir.rst
+	python3 scripts/analog_supply_ir.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --output $(ANALOG_IR_REPORT)
 
 # the floorplan and scan targets again, and the signal layers and keep-out of the routed wires
+# SPARES_CHANGED=--changed judges a metal-only change, whose connected spares count as logic.
 check-routed:
 	openroad -python -exit scripts/check_floorplan.py --design $(FINAL_DEF) --routed $(FINAL_DEF) \
-	  $(addprefix --lef ,$(PLACE_LEFS)) --settings flow/config.mk
+	  $(addprefix --lef ,$(PLACE_LEFS)) --settings flow/config.mk $(SPARES_CHANGED)
 
 # pins and keep-out of the abstract, ports and arcs of each timing model, ff faster than ss
 .PHONY: check-views
@@ -89,8 +116,13 @@ check-model-rejects: $(VIEWS_DIR)/hpf_ss.lib $(MODEL_DIR)/flat_func_ss.slack
 	tests/check_block_model_rejects.sh $(VIEWS_DIR)/hpf_ss.lib $(FINAL_NETLIST) $(MODEL_DIR)/flat_func_ss \
 	  $(call KIT_DRIVER_LIB,ss) $(MODEL_TOLERANCE) $(MODEL_TOLERANCE_PER_FF) $(CHECKS_DIR)/rejects
 
+# the comparison of the abstract of release 1.1 with that of release 1.0 (eco.mk)
+.PHONY: check-abstract-rejects
+check-abstract-rejects: $(VIEWS_DIR)/hpf.lef
+	tests/check_abstract_rejects.sh $(VIEWS_DIR) $(CHECKS_DIR)/rejects
+
 # each own check must fail on its bad input
-own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-model-rejects
+own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-model-rejects check-abstract-rejects
 	tests/scan_shift_rejects.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/rejects
 	tests/reset_x_rejects.sh $(FINAL_NETLIST) $(CHECKS_DIR)/rejects
 	tests/check_vt_share_rejects.sh
@@ -98,14 +130,18 @@ own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-mode
 	tests/analog_supply_ir_rejects.sh $(CHECKS_DIR)/rejects
 	tests/check_routed_rejects.sh
 	tests/eco_rejects.sh $(BUILD_DIR)
+	tests/own_checks_layout_rejects.sh $(CHECKS_DIR)/rejects/no_layout \
+	  '$(call layout_at,$(CHECKS_DIR)/rejects/no_layout,base,$(CHECKS_DIR)/rejects/no_layout/signoff)'
 
-# the whole sign-off from a clean build, then the project's own checks
+# the whole sign-off of release 1.0 from a clean build and its own checks, then the same for
+# release 1.1 on its metal-only change (eco.mk); a failure of either fails the target
 .PHONY: signoff
 
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run signoff/hpf.toml --out $(SIGNOFF_DIR) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco11 || status=1; \
 	exit $$status
 
 # sign-off of a metal-only change against the released layout, from a copy of the configuration
