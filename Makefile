@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test ci-flow cts grt route gds clocks picture views models handoff
+.PHONY: all synth floorplan place timing equivalence early check-placed check-floorplan test formal ci-flow cts grt route gds clocks picture views models handoff
 
 all: equivalence timing early check-placed check-floorplan
 
@@ -45,8 +45,14 @@ runs/hpf_routed.png: $(PICTURE_SOURCE) scripts/layout_picture.py
 
 picture: doc/hpf_layout.png runs/hpf_routed.png
 
-test:
-	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test
+# function of release 1.0, then of release 1.1 on its patched copy, and the crossing's proofs
+test: eco-sources
+	status=0; \
+	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test || status=$$?; \
+	signoff run signoff/hpf_1_1.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/hpf_1_1.test || status=$$?; \
+	$(MAKE) --no-print-directory formal-crossing || status=1; \
+	exit $$status
 
 ci-flow: equivalence early check-placed check-floorplan check-floorplan-rejects
 
@@ -105,8 +111,15 @@ clocks: clock-report
 # proofs of the bank units
 .PHONY: formal check-floorplan-rejects
 
-formal:
+formal: formal-crossing
 	$(MAKE) -C formal -j1 BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/formal
+
+# proofs of the crossing of release 1.1, release 1.0 failing them without its rule, the faults
+# they must catch, and the restart bound
+.PHONY: formal-crossing
+formal-crossing: eco-sources
+	$(MAKE) -C formal -j4 BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/formal CROSSING_RTL=$(abspath $(ECO11_SRC))/rtl \
+	  crossing crossing-bound crossing-release-1-0 crossing-release-1-0-rule crossing-faults
 
 # the floorplan check must fail on a known bad input
 check-floorplan-rejects: $(PLACE_DEF)
