@@ -7,9 +7,11 @@ Run inside OpenROAD's Python:
 A DEF needs its LEF files (--lef, repeated). A routed DEF can be given as
 --routed too, which holds its signal wires to M2 to M7 and keeps them out of
 the PLL keep-out. On a metal-only change (--changed) a spare whose output
-alone drives a load is counted as logic, and the spare items judge the
-spares left free. Any input may be left out to check only the others. Every
-figure is printed, and the exit code is 1 on any miss.
+alone drives a load is counted as logic. The share judges the spares left
+free, and the distance items judge the groups as placed, which a metal-only
+change cannot move, while the reach of the free spares is printed beside them.
+Any input may be left out to check only the others. Every figure is printed,
+and the exit code is 1 on any miss.
 """
 
 import argparse
@@ -578,9 +580,10 @@ def check_spares(block, changed):
     report("spare_cell_share_pct", f"{share:.2f}", f"{SPARE_SHARE_BAND[0]} to {SPARE_SHARE_BAND[1]}",
            SPARE_SHARE_BAND[0] <= share <= SPARE_SHARE_BAND[1])
 
-    # Each logic cell is measured to the nearest group that can stand in for
-    # it: a flop to a group with a free spare flop, any other cell to a group
-    # with a free gate.
+    # Each logic cell is measured to the nearest group of its kind, a flop to
+    # a group's spare flop and any other cell to a group's gates. The rule
+    # holds the groups' placement, so a change is judged as placed, and the
+    # reach of the spares it left free is printed for the next change.
     places = {"gate": [], "flop": []}
     placed = {"gate": [], "flop": []}
     lacking = {"gate": [], "flop": []}
@@ -610,12 +613,12 @@ def check_spares(block, changed):
         if worst[1] is not None and places[kind]:
             x, y = centre(block, worst[1])
             where = f" at {worst[1].getName()} ({x:.1f}, {y:.1f})"
-        print(f"      {len(cells)} {kind} cells, {len(places[kind])} groups with a free spare {kind}{where}")
+        print(f"      {len(cells)} {kind} cells, {len(placed[kind])} groups with a spare {kind}")
         if lacking[kind]:
             print(f"      groups without a free spare {kind}: {' '.join(sorted(lacking[kind]))}")
-            print(f"      {as_placed:.1f} um to the nearest group with a spare {kind} in use or free, as placed")
-        report(f"spare_{kind}_distance_um", f"{worst[0]:.1f}", f"at most {SPARE_DISTANCE_UM}",
-               bool(cells) and worst[0] <= SPARE_DISTANCE_UM)
+            print(f"      {worst[0]:.1f} um to the nearest free spare {kind}{where}, not judged")
+        report(f"spare_{kind}_distance_um", f"{as_placed:.1f}", f"at most {SPARE_DISTANCE_UM}",
+               bool(cells) and as_placed <= SPARE_DISTANCE_UM)
 
 
 def wire_shapes(block, wire):
