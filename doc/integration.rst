@@ -305,16 +305,17 @@ from one source. Each must stay low for the minimum length given in
 domain also stays in reset while the PLL is not locked, so after power-up the
 block waits for the lock on its own. ``snoop_ready`` rises once the block has
 cleared its counter table and loaded its configuration. The load needs
-``ring_clk`` edges during the core reset, but not the ring domain out of reset,
-so a ring reset that outlasts a core reset leaves the block ready with sampling
-off.
+``ring_clk`` edges, inside the core reset in release 1.0 and after its release
+in release 1.1, but not the ring domain out of reset, so a ring reset that
+outlasts a core reset leaves the block ready with sampling off.
 
-``ring_clk`` may be stopped and restarted, glitch-free, in functional use. The
-chip's clock control must never let a core reset, or a loss of the PLL's lock,
-begin and end within one stop. ``ring_clk`` must give at least three rising
-edges between the assertion of the core reset and its release, or the
-statistics read over the ring cannot be trusted until the next core reset with
-``ring_clk`` running (see :doc:`spec`, *Resets while ring_clk is stopped*).
+``ring_clk`` may be stopped and restarted, glitch-free, in functional use. With
+release 1.0 the chip's clock control must never let a core reset, or a loss of
+the PLL's lock, begin and end within one stop. ``ring_clk`` must give at least
+three rising edges between the assertion of the core reset and its release, or
+the statistics read over the ring cannot be trusted until the next core reset
+with ``ring_clk`` running (see :doc:`spec`, *Resets while ring_clk is
+stopped*). Release 1.1 lifts this rule (see `Release 1.1`_).
 
 A core reset alone discards the requests and promotions in flight, clears the
 statistics and keeps the ring registers. A ring reset alone returns the ring
@@ -355,6 +356,83 @@ The cells, their places, the pins, the outline and the power mesh on M8 and
 M9 stay as released, so the block's abstract and its place in the chip do not
 change. The new GDS differs from the released one in V1 to M7, and on M1 only
 in the via pads of the reconnected pins. The block is delivered again with its
-GDS, netlist, SPEF and constraints, which the chip merges and times in place
-of the released ones. A fix that needs a new register, or changes the logic
-in front of an output port, is not made in the metal layers.
+GDS, netlist, DEF, SPEF, timing models, constraints and analog-supply report,
+which the chip merges and times in place of the released ones. A new register
+takes a spare flop on its own clock tree and joins no scan chain, so capture
+patterns must then be generated again. A fix that needs a register behind a
+clock gate, or changes the logic in front of an output port, is not made in the
+metal layers.
+
+Release 1.1
+-----------
+
+Release 1.1 gives the crossing of the configuration registers a reset of its
+own, so that a core reset, or a loss of ``LOCK``, may begin and end anywhere in
+a stop of ``ring_clk`` (see :doc:`spec`, *Configuration crossing*). It is a
+metal-only change of the routed layout of release 1.0. It connects 27 spare
+cells (seven spare flops and 20 spare gates) and routes 44 nets again. The
+seven new flops join the clock trees but no scan chain.
+
+Release 1.1 differs from release 1.0 at the chip in four points.
+
+* The rule of three ``ring_clk`` edges inside every core reset no longer
+  applies. ``ring_clk`` may stop at any time, glitch-free as before.
+* After every core reset the first configuration load waits for ``ring_clk``
+  edges after the release, and ``snoop_ready`` rises once that load and the
+  initial pass are both done. With ``ring_clk`` running the initial pass still
+  ends last (``snoop_ready`` rose 261.2 ns after the release in the check from
+  unknown of both releases). If ``ring_clk`` is stopped at the release, the
+  block runs with sampling off and ``snoop_ready`` waits for the restart.
+* The new flops have no reset and start at random at power-up. The first core
+  reset must give at least three ``ring_clk`` edges and then three ``core_clk``
+  edges, which a reset of the minimum length with both clocks running does.
+* The chains and the shift patterns of release 1.0 stay valid, but its capture
+  patterns do not. They must be generated again on the netlist of release 1.1,
+  or the crossing's flops masked (see :doc:`spec`, *Scan chains*).
+
+.. list-table:: Views of release 1.1
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Release 1.1
+   * - GDS, netlist and DEF
+     - delivered again. The cells and their places are those of release 1.0,
+       and the layout differs in V1 to M7 and in the via pads on M1.
+   * - SPEF
+     - delivered again, extracted from the changed layout
+   * - Liberty models at SS, TT and FF
+     - delivered again, timed on the changed layout with their own latency
+       and offset figures on ``core_clk_out``
+   * - SDC for each mode and corner
+     - delivered again, written on the changed layout
+   * - analog-supply IR report
+     - delivered again, from the sign-off run of release 1.1
+   * - LEF abstract
+     - unchanged, equal to that of release 1.0
+   * - PLL abstract and models
+     - unchanged
+
+The outline, the pins and their positions, the supplies and their bump sites,
+and the power mesh on M8 and M9 stay as released. The chip keeps the block's
+place and its own power and pin planning, and merges and times the new views in
+place of those of release 1.0.
+
+``make eco11-layout`` carries the RTL of release 1.1 onto the spare cells of
+the release 1.0 layout in the same build folder, and writes the changed layout
+into ``build/eco_1_1/final``. ``make signoff`` signs off both releases.
+Release 1.1 has its own sign-off configuration (``signoff/hpf_1_1.toml``),
+which freezes the cells, their places, the pins, the outline and V7 to M9
+against the released DEF, and its own rows in the run table. The first whole
+run of it is made with ``ECO11_SIGNOFF_ARGS=--record`` so that those rows are
+written. ``make handoff`` writes the views of release 1.0 into ``build/views``
+and then those of release 1.1 into ``build/eco_1_1/views``. They are made by
+the same rules from the changed layout and the sign-off run of release 1.1
+(``build/signoff/hpf_1_1``), which must hold a drop analysis, and are checked
+alike. The abstract is made again and must equal that of release 1.0.
+
+The change takes the spare flops of seven groups around the crossing, in the
+east of the south macro row and the middle band. A later metal-only fix that
+needs a register there finds no free spare flop within the 22 um of
+:doc:`spec`, *Spare cells* (44.3 um at worst), and the floorplan check reports
+this as a miss on the layout of release 1.1.
