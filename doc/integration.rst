@@ -432,7 +432,8 @@ the same rules from the changed layout and the sign-off run of release 1.1
 alike. The abstract is made again and must equal that of release 1.0.
 
 The change takes the spare flops of seven groups around the crossing, in the
-east of the south macro row and the middle band. A later metal-only fix that
-needs a register there finds no free spare flop within the 22 um of
-:doc:`spec`, *Spare cells* (44.3 um at worst), and the floorplan check reports
-this as a miss on the layout of release 1.1.
+east of the south macro row and the middle band. The groups still stand as
+placed and meet :doc:`spec`, *Spare cells*, but a later metal-only fix that
+needs a register there finds its nearest free spare flop up to 44.3 um from a
+logic cell, against 19.3 um in release 1.0. The floorplan check prints this
+reach on the layout of release 1.1.

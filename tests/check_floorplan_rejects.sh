@@ -10,8 +10,9 @@ echo "floorplan check rejected the bad input, as it must"
 # group beside the front end, the spare wiring on an inverter with its output
 # on the tie net, and the lone channel's width once the memories move east.
 # A spare flop wired into the logic fails the spare wiring on a released
-# layout, and on a changed one (--changed) it counts as logic and its group
-# no longer gives flop reach. Each item passes on the layout as placed.
+# layout. On a changed one (--changed) it counts as logic and its group is
+# named as having no free flop, while the inverter wired onto its tie net
+# still fails. Each item passes on the layout as placed.
 set -u
 def=${1:-${BUILD_DIR:-build}/place/hpf.def}
 work=${2:-${BUILD_DIR:-build}/checks/rejects}
@@ -27,7 +28,8 @@ awk -f tests/cases/channel_narrowed.awk "$def" > "$work/channel_narrowed.def"
 awk -f tests/cases/spare_flop_used.awk "$def" > "$work/spare_flop_used.def"
 
 status=0
-for case in placed spare_group_removed spare_wired channel_narrowed spare_flop_used spare_flop_used_changed; do
+for case in placed spare_group_removed spare_wired channel_narrowed spare_flop_used spare_flop_used_changed \
+            spare_wired_changed; do
   layout=$work/${case%_changed}.def
   [ "$case" = placed ] && layout=$def
   changed=
@@ -60,9 +62,12 @@ expect FAIL channel_narrowed ct_channel_2_um
 expect FAIL spare_flop_used spare_inputs_not_tied
 expect PASS spare_flop_used_changed spare_inputs_not_tied
 expect PASS spare_flop_used_changed spare_outputs_connected
-expect FAIL spare_flop_used_changed spare_flop_distance_um
-if grep -q "1 spares in use by the change, counted as logic: spare_middle_8_flop$" "$work/spare_flop_used_changed.txt"; then
-  echo "spare_middle_8_flop on spare_flop_used_changed: in use, as it must"
+expect PASS spare_flop_used_changed spare_flop_distance_um
+expect FAIL spare_wired_changed spare_inputs_not_tied
+expect FAIL spare_wired_changed spare_outputs_connected
+if grep -q "1 spares in use by the change, counted as logic: spare_middle_8_flop$" "$work/spare_flop_used_changed.txt" \
+   && grep -q "groups without a free spare flop: spare_middle_8$" "$work/spare_flop_used_changed.txt"; then
+  echo "spare_middle_8_flop on spare_flop_used_changed: in use and its group without a free flop, as it must"
 else
   echo "spare_flop_used_changed does not name spare_middle_8_flop as in use, see $work/spare_flop_used_changed.txt"
   status=1
