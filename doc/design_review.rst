@@ -429,3 +429,215 @@ release 1.0 from a clean checkout.
        the clock tree, so the proof runs on the placed netlist with the same
        connections, and the final netlist rests on the sign-off command's
        equivalence check.
+
+Review of the crossing reset of release 1.1
+-------------------------------------------
+
+Release 1.1 changes the protocol of the configuration crossing, so the change
+was reviewed as the plan was. The first version of the RTL change (five new
+flops, a crossing reset that every core reset set and that ended on the ring's
+synchronized echo) was proved formally and, in parallel, reviewed by working the
+cases through against the requirements and the changed sections of the
+specification, on the RTL alone. The review worked every phase of both
+handshakes, each reset (``core_rst_n``, a loss of ``LOCK``, ``PLL_CTRL.EN``
+cleared and set, a ring reset and both resets in any order), both levels of a
+stopped ``ring_clk``, a reset during the restart edge, a second reset before the
+ring had seen the first, power-up and scan shift, with a timed harness of its
+own (1 GHz ``core_clk`` that may stop, ``ring_clk`` phases of at least 2.5 ns
+with free stops, metastable first stages) and a replay in the simulator. The
+final version was proved again, the first review's harness was run again on
+it, and a second review, by a reviewer who had no part in the change or in the
+first review, worked the same cases through on the final RTL with a timed
+simulation of 1,240 random runs (delays of up to 150 ps on the crossing signals,
+so that first stages take either value) and a bounded proof. It found no
+functional fault. The rows give each finding, its failing case and its state on
+the final RTL, R3-1 to R3-8 from the first review and the proofs, R3-9 onwards
+from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The core ended its crossing reset on an echo left high by an earlier
+       one. Reset A ends, the ring samples its end in the first stage of
+       ``u_reset_sync`` and ``ring_clk`` stops. Reset B begins and ends inside
+       the stop, and the core, whose synchronized echo still shows A, ends B at
+       once. After the restart the ring raises ``req`` and sees B at the same
+       edge, the core loads that ``req`` and raises ``ack``, the ring withdraws
+       it and takes that ``ack`` for its next ``req``. From then on a
+       statistics load came 2.7 ns after a snapshot change, with no ring edge
+       between, and a handshake started every 10 ns. Found by the proof and,
+       independently, by the review (same sequence, also from a 1 to 3 ns loss
+       of ``LOCK`` with no stop, and from random power-up contents).
+     - high
+     - The crossing reset became a four-phase handshake of its own with no
+       reset: a pending state that each core reset sets holds ``ack`` low and
+       blocks loads; ``crossing_reset_q`` rises only once the ring's answer is
+       low and falls, ending the pending state, only on its own answer with
+       ``req`` low; the ring answers one edge after ``req`` is low. Two tried
+       ways of giving the loop a known start by a reset (the ring reset
+       clearing the first stage, or clearing the answer) failed the proof,
+       because a forced value can stand for an answer that is still in
+       flight. The four-state check gets power-up values for these flops
+       instead.
+     - proofs ``crossing`` (six tasks, free clocks, stops, metastability,
+       two-edge resets) and the review's harness on the final RTL, run
+       ``eco_1_1_formal``; bench ``ring_clock_stop`` (second reset before the
+       ring has seen the first), run ``eco_1_1_bench``; passed.
+   * - R3-2
+     - The table of transfers in flight was wrong at one edge: when the ring
+       sees ``ack`` and the crossing reset at the same edge, the transfer is
+       withdrawn, not completed, and with ``req`` low ``req`` can rise at the
+       edge that first sees the crossing reset and be withdrawn one edge
+       later. "A core reset never moves ack" was false, since ``ack`` falls at
+       the asserting edge.
+     - low
+     - The specification states the outcome by the ring's state just before
+       the edge that first sees the crossing reset, in four rows, and says
+       that ``ack`` cannot rise again before the ring has answered.
+     - cover task of ``crossing`` (a reset wholly inside a stop with ``req``
+       and the synchronized ``ack`` high, and its completion), passed.
+   * - R3-3
+     - The first load after a core reset needs ``ring_clk`` edges after the
+       release, where release 1.0 loaded at the first working edge, and the
+       integration notes still spoke of edges during the reset.
+     - medium
+     - The specification (*Both resets*) and the integration notes say so,
+       with the bound in edges: four ``core_clk`` edges after the tenth
+       running ``ring_clk`` edge from the later of the release and the
+       restart (R3-10). The tenth edge is reached only by a second reset
+       before the ring has seen the first end.
+     - proof ``crossing-bound`` (10 ring edges proved and reached; 48 ns at
+       the specification's clocks for a reset of the minimum length, 51 ns
+       for a two-edge reset), bench ``ring_clock_stop`` (worst seen: tenth
+       edge and three core edges), passed.
+   * - R3-4
+     - Capture patterns of release 1.0 do not stay valid. About 880 flops on
+       the chains (``ack_q``, ``loaded_q``, ``cfg_q``, ``snapshot_q``,
+       ``req_q``, ``cfg_copy_q``, ``stats_q``) capture values that depend on
+       the seven new flops, which are off the chains.
+     - medium
+     - The specification and the integration notes say that the chains and
+       shift patterns stay valid and that capture patterns must be generated
+       again for release 1.1, or those bits masked.
+     - not covered by a test: the project generates no capture patterns.
+   * - R3-5
+     - Power-up needed a condition that the documents did not state: the
+       crossing's flops without a reset start at random, and with
+       ``ring_clk`` starting near the first release the first transfer could
+       misbehave.
+     - medium
+     - The specification states it: the first core reset must contain at
+       least three ``ring_clk`` edges and then three ``core_clk`` edges, which
+       every power-up with a reset of the minimum length and both clocks
+       running gives.
+     - proofs armed by exactly that reset, and the review's random power-up
+       run with ``ring_clk`` running, passed; its run with ``ring_clk`` free
+       from power-up fails, as stated.
+   * - R3-6
+     - The specification refused a metal-only change that needs a register,
+       yet the change needs seven, and the only spare flop is an SDFHx1 (a
+       scan flop with a mux in front of D, QN only, one a group). The two
+       stages of each new synchronizer therefore stand in different groups,
+       and the ring's first stage landed 35.6 um from its pins in the middle
+       band.
+     - medium
+     - The metal-only procedure takes registers on spare flops joined to a
+       leaf of their own tree, off the chains, with hold pads, and the
+       specification describes it. The scan mux and the distance between
+       stages shorten the settling time of the two new synchronizers against
+       a plain pair. This is listed as a weakness of release 1.1. No failure
+       rate was computed.
+     - run ``eco_1_1_layout`` (setup and hold met in both modes at SS, TT
+       and FF, the clock check unchanged), passed; failure rate not computed.
+   * - R3-7
+     - A ``PLL_CTRL.EN`` restart lets the core load its configuration copy at
+       its first edge, before its reset asserts, at the moment the ring may
+       change that copy. The torn copy is in use for two edges and is then
+       reset.
+     - low
+     - None. The core discards what it does in those two edges, as the
+       specification says of the first edge after a PLL restart.
+     - the first review's harness on the first version (found); on the final
+       RTL the same run was stopped unfinished after 20 minutes and counts as not
+       run. The second review saw no tear around a PLL restart.
+   * - R3-8
+     - The proof found five conditions of the RTL whose removal no property
+       catches: the ring's wait for ``req`` low before it answers, the
+       pending state's end without ``req_sync`` low or without
+       ``crossing_reset_q``, both waits together, and ``load_stats`` without
+       the synchronized crossing reset. The order of the two synchronizers
+       already gives what they guard.
+     - low
+     - None. They are margins, and two of them lengthen the worst restart.
+       The bench does not tell three of them apart from the RTL either.
+     - proof ``crossing-faults`` (five faults caught, these five listed as not
+       caught), run ``eco_1_1_formal``.
+   * - R3-9
+     - ``ack`` was said to fall at the asserting edge of a core reset. Like
+       every flop with a reset, ``ack_q`` and the pending state change at the
+       edge after it, and a load at the asserting edge itself raises ``ack``
+       for one core cycle.
+     - low
+     - The specification says the edge after the asserting edge, for both
+       releases. The outcomes of the table do not change.
+     - the second review's simulation (a load at the asserting edge),
+       consistent.
+   * - R3-10
+     - The bound of three ``core_clk`` edges after the tenth ring edge was one
+       edge short: when ``req`` rises inside the capture window of the first
+       core edge, the load comes at the fourth (208 times in the review's
+       runs, never later). The project's bench models no delay and cannot
+       show it.
+     - low
+     - The bound is four ``core_clk`` edges after the tenth running
+       ``ring_clk`` edge.
+     - the second review's simulation and bounded proof, and proof
+       ``crossing-bound`` for the ring edges, consistent.
+   * - R3-11
+     - The ring was said to see a crossing reset at the second or third edge
+       after a restart. It can be the first, when it was captured before the
+       stop, or the fifth and later, when the stop began before the ring had
+       seen the previous crossing reset end (of 29,988 resets inside a stop,
+       1,501 at the first edge, 20,361 at the second, 2,022 at the third and
+       6,103 at the fourth to the tenth). With the clock running, a reset
+       shorter than the minimum, such as a brief loss of ``LOCK``, takes
+       ``req`` to the seventh edge.
+     - low
+     - The specification gives the range and keeps the bound of ten ring
+       edges, which held in every run. The interface notes tie the end of
+       sampling off to the first configuration load after the crossing
+       reset.
+     - the second review's simulation, consistent.
+   * - R3-12
+     - After a scan test the seven new flops hold what shift left in them, so
+       the first core reset after it must meet the power-up condition. A
+       power-up that misses the condition leaves repeated or early statistics
+       loads until a later crossing reset completes.
+     - low
+     - The specification states both.
+     - the second review's runs (1,240 power-ups that meet the condition
+       without a fault, those that miss it faulty until the next completed
+       crossing reset), consistent.
+   * - R3-13
+     - The release 1.1 bench trusts its model of the crossing only after a
+       first core reset of eight ``ring_clk`` edges and three ``core_clk``
+       edges, where the specification states three and three, so the bench
+       does not test the specification's figure.
+     - low
+     - None in the bench. The proofs arm at the specification's figure, and
+       the second review's runs support it.
+     - proofs ``crossing``, passed.
+   * - R3-14
+     - The integration notes still described release 1.0 (the rule of three
+       edges as a requirement, the load needing edges during the core reset).
+     - medium
+     - The integration notes have a section for release 1.1 and state the
+       rule as that of release 1.0 only.
+     - read again against the specification, consistent.

@@ -545,7 +545,8 @@ Where requests meet
    * - A core reset, or a loss of ``LOCK``, that begins and ends within one
        stop of ``ring_clk``
      - The core runs on the reset values of the configuration (sampling off)
-       until the ring has seen its crossing reset after the restart. The
+       until its first configuration load after the crossing reset has ended,
+       which needs ``ring_clk`` running again. The
        transfer in flight completes once or is withdrawn, no copy is torn, and
        the next configuration load comes within the bound of :doc:`spec`,
        *Configuration crossing*, counted from the restart. In release 1.0 this

@@ -456,7 +456,8 @@ last one has fallen and only falls after its own answer, so an answer still in
 flight from an earlier core reset, or from before a stop of ``ring_clk``, never
 ends a later one.
 
-``ack`` falls at the asserting edge of a core reset and cannot rise again before
+``ack`` falls at the edge after the asserting edge of a core reset, like every
+flop with a reset, and cannot rise again before
 the ring has seen the crossing reset and has held ``req`` low, whether or not
 ``ring_clk`` runs. A transfer in flight when a core reset begins ends in one of
 two ways, and neither repeats a load or tears a copy. What decides is the
@@ -487,17 +488,23 @@ since that edge still acts on it.
 Every statistics load of the ring follows exactly one core load, of a snapshot
 that has been stable for the synchronizer delay, and the core loads at most once
 while ``req`` is high. The first configuration load after a core reset comes at
-most three ``core_clk`` edges after the tenth running ``ring_clk`` edge, counted
+most four ``core_clk`` edges after the tenth running ``ring_clk`` edge, counted
 from the later of the release edge and the restart of a stopped ``ring_clk``.
-The tenth edge is needed only when a second core reset comes before the ring
-has seen the first one end. With ``ring_clk`` running through the reset,
-``req`` rises by the fourth edge.
+The fourth core edge is needed only when ``req`` rises inside the capture window
+of the first, and the tenth ring edge only when a second core reset comes
+before the ring has seen the first one end. With ``ring_clk`` running through a
+core reset of the minimum length, ``req`` rises by the fourth ring edge, and by
+the seventh after a shorter one such as a brief loss of ``LOCK``.
 
 At power-up the crossing's flops that have no reset start at random. The first
 core reset brings the crossing to a single handshake, provided that
 ``ring_clk`` gives at least three edges inside it and ``core_clk`` at least
 three more after them, which every power-up with the reset of the minimum
-length and both clocks running does. The pending state, the crossing reset, its
+length and both clocks running does. A power-up that misses the condition can
+leave repeated or early statistics loads until the next core reset whose crossing
+reset completes. Scan shift leaves the same flops at values of its own, so the
+first core reset after a scan test must meet the same condition. The pending
+state, the crossing reset, its
 answer and their three synchronizer flops are the change of release 1.1, and
 release 1.0 has none of them (see `Resets while ring_clk is stopped`_).
 
@@ -787,8 +794,9 @@ A core reset, or a loss of ``LOCK``, may begin and end anywhere in a stop of
 clock. The core domain resets and is released as usual on ``core_clk``, and then
 runs on the reset values of the configuration (sampling off), because it stays
 pending until the ring has answered its crossing reset. After the restart the ring
-sees the crossing reset at the second or third edge, completes or withdraws the
-transfer in flight as `Configuration crossing`_ describes, and the next
+sees the crossing reset within a few edges (mostly the second, from the first
+to the tenth when an earlier crossing reset was still passing), completes or
+withdraws the transfer in flight as `Configuration crossing`_ describes, and the next
 handshake starts within the bound given there, counted from the restart. The
 same holds for a core reset that ends at the restart edge or after it, and for
 one that begins during a stop and ends with the clock running.
@@ -796,8 +804,8 @@ one that begins during a stop and ends with the clock running.
 Release 1.0
 ^^^^^^^^^^^
 
-Release 1.0 has no crossing reset. A core reset drives ``ack`` low at its
-asserting edge and raises it again at the core's first load after the release,
+Release 1.0 has no crossing reset. A core reset drives ``ack`` low at the edge
+after its asserting edge and raises it again at the core's first load after the release,
 and the ring side must see ``ack`` low through its synchronizer during every
 core reset. If a core reset begins and ends within one stop while the ring's
 ``ack`` synchronizer holds ``ack`` high and ``req`` is high, the ring never sees

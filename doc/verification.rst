@@ -528,6 +528,67 @@ take 3.8 s of RTL simulation. ``ring_clock_stop`` fails on the deliberate fault
 three need metastable synchronizer stages to show. The run is recorded in
 *Bench of release 1.1*.
 
+Proofs of the release 1.1 crossing
+----------------------------------
+
+``make formal-crossing`` (also part of ``make test``) proves the crossing of
+release 1.1 on the patched modules, with both clocks free to run, stop and
+restart at either level, the first stage of each synchronizer free to take the
+old or the new value of a changing input, and core resets as the reset
+synchronizer gives them. Each proof runs the unbounded PDR engine and is armed
+after a power-up core reset with three ``ring_clk`` edges and then three
+``core_clk`` edges inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Proof
+     - Property
+   * - copy
+     - Every statistics load of the ring and every configuration load of the
+       core takes a copy that has not changed for two edges of the loading
+       clock.
+   * - once
+     - Every statistics load follows a core load since the previous one, at
+       most one core load lies between two statistics loads outside a core
+       reset, and the core loads at most once while ``req`` is high.
+   * - handshake
+     - Outside a crossing reset, ``req``, its synchronizer, ``ack`` and its
+       synchronizer change value at most once along the chain.
+
+Each holds in two settings, the specification's (resets of at least 22 core
+edges, at least four core edges to a ring edge, no metastable choice) and a
+free one (two-edge resets, any clock ratio, metastable choices). The bound
+proofs give the first configuration load after a core reset at most ten ring
+edges after the later of the release and the restart, reached by a second core
+reset before the ring has seen the first end, and 48 ns at the specification's
+clocks for a reset of the minimum length (51 ns for a two-edge reset). Release
+1.0 fails copy, once and handshake without its three-edge rule, with a torn copy
+after a core reset inside a stop, and passes them under the rule, which shows
+that the harness is not stricter than the design. Five seeded faults of the
+crossing reset are caught. Five further conditions of the RTL can be removed
+without any proof failing, because the order of the synchronizers already
+gives what they guard, and the record lists them as margins. The record is
+*Formal proof of the release 1.1 crossing*.
+
+The independent review of the change wrote a harness of its own with timed
+clocks (1 GHz ``core_clk`` that may stop low, ``ring_clk`` phases of at least
+2.5 ns), the reset synchronizer, ``LOCK`` and ``PLL_CTRL.EN``. On the final RTL
+its torn-copy runs with ``ring_clk`` stops, with short losses of ``LOCK`` and
+with no stop pass, and its bound run passes at ten ring edges, also with the core
+clock stopped by the PLL, while a bound of eight fails. Its three other runs with
+the core clock stopped by the PLL (torn copy and load pairs) had not ended after
+20 to 60 minutes and count as not run. Its random power-up run fails when
+``ring_clk`` does not run during the first core reset, as the specification
+states, and passes when it does.
+
+The four-state simulation from X of a release 1.1 netlist starts the six flops
+of the crossing reset that have no reset from four power-up patterns (all 0,
+all 1, 010101 and 101010), held on their data pins until the bench releases the
+core reset input, because those flops would otherwise stay X for ever. Without
+the patterns the check fails, and ``make own-checks-eco11-rejects`` shows it.
+
 Not run
 -------
 
