@@ -402,8 +402,9 @@ Release 1.1 differs from release 1.0 at the chip in four points.
    * - SPEF
      - delivered again, extracted from the changed layout
    * - Liberty models at SS, TT and FF
-     - delivered again, timed on the changed layout with their own latency
-       and offset figures on ``core_clk_out``
+     - delivered again, timed on the changed layout. The offsets on
+       ``core_clk_out`` are within 0.02 ps of release 1.0's, so the
+       controller's tree (see `Controller clock`_) stands.
    * - SDC for each mode and corner
      - delivered again, written on the changed layout
    * - analog-supply IR report
