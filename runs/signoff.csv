@@ -15,3 +15,19 @@ hpf,setup_slack_ns,0.125017
 hpf,synth_cells,37638
 hpf,timed_endpoints,41636
 hpf,wire_length_um,425314
+hpf_1_1,bench_cycles_per_page,2
+hpf_1_1,bench_promotion_latency,14
+hpf_1_1,cell_area_um2,7089.61
+hpf_1_1,core_area_um2,40241.7
+hpf_1_1,die_area_um2,41125.2
+hpf_1_1,die_aspect,1.39465
+hpf_1_1,excepted_endpoints,2327
+hpf_1_1,exceptions,24
+hpf_1_1,hold_slack_ns,0.00255
+hpf_1_1,max_delays_ns,1
+hpf_1_1,period_ns,10
+hpf_1_1,power_mw,85.597
+hpf_1_1,setup_slack_ns,0.125005
+hpf_1_1,synth_cells,37605
+hpf_1_1,timed_endpoints,41650
+hpf_1_1,wire_length_um,425870
