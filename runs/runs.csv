@@ -29,3 +29,7 @@ release-1.0,2026-12-26,3a244d8,sign-off from a clean checkout (SIGNOFF PASS),125
 eco_1_1_bench,2026-12-26,02d37f8,release 1.1 bench on the patched RTL (sign-off lock design bench coverage mutants),,,,,,,,runs/eco_1_1_bench.rst
 eco_1_1_layout,2026-12-26,b054635,metal-only change of release 1.1 on the release layout (sign-off frozen routing slack equiv),125.0,0.0,2.5,,0,,40242,runs/eco_1_1_layout.rst
 eco_1_1_formal,2026-12-26,3f94022,formal proof of the release 1.1 crossing (six proofs PASS and release 1.0 FAIL without its rule),,,,,,,,runs/eco_1_1_formal.rst
+release-1.1-record,2026-12-26,5321637,make signoff with release 1.1 in record mode on the main build (SIGNOFF PASS for 1.0 and 1.1),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_1.rst
+release-1.1-bars,2026-12-26,0b6190d,sign-off of release 1.1 with --release on the main build (SIGNOFF PASS),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_1.rst
+release-1.1,2026-12-26,0b6190d,make signoff from a clean checkout (SIGNOFF PASS for 1.0 and 1.1),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_1.rst
+ci-1.1,2026-12-26,0b6190d,.ci/run in a clean clone with an empty environment (passed in 26 minutes under load),,,,,,,,runs/release_1_1.rst
