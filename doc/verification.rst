@@ -464,6 +464,13 @@ models against the flat block's timing in both modes at SS, TT and FF, and the
 delivered constraints against the final timing within 1 ps. The figures are in
 the record of the run, ``runs/release_1_0.rst``.
 
+Run ``release-1.1`` rebuilt the same from a clean checkout of release 1.1, made
+the metal-only change and ran the whole sign-off of release 1.1 on it, with the
+frozen check against the released DEF, the goals on cells and rerouted nets and
+the deliberate fault of release 1.0's crossing, and the own checks on its
+layout. Everything passed, and ``make handoff`` checked the views of both
+releases alike. The record is *Release 1.1*.
+
 Release 1.1 bench
 -----------------
 
@@ -607,4 +614,6 @@ Not run
   of release 1.0 on core resets during a stopped ring clock is held by an
   environment check of the stimulus, not by its effect. The release 1.1 bench
   checks the timing of every load instead and models no metastability.
-* The release 1.1 bench has not run on netlists of release 1.1.
+* The release 1.1 bench runs on the netlists of release 1.1 only inside the
+  whole sign-off (gate-level simulation of every run, 24 of 24 in run
+  ``release-1.1``), from random starts, with no delays.
