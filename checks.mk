@@ -52,7 +52,7 @@ clock-check: $(CLOCK_CHECKS)
 $(CLOCK_CHECKS): clock-check-%:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_DEF=$(SIGNOFF_DIR)/layout/final.def \
+	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) SHIFT_SDC=$(SHIFT_SDC) CLOCK_DEF=$(SIGNOFF_DIR)/layout/final.def \
 	  CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 	  openroad -no_init -threads 1 -exit scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks_$*.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|INFO|clocks|  )' $(CHECKS_DIR)/clocks_$*.log || tail -5 $(CHECKS_DIR)/clocks_$*.log; \

@@ -46,8 +46,13 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 # constraints
+# SHIFT_SDC names the shift constraints of a later release
+set sdc constraints/hpf_$mode.sdc
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+  set sdc $::env(SHIFT_SDC)
+}
 set ::clock_tree_built 1
-source constraints/hpf_$mode.sdc
+source $sdc
 set_propagated_clock [all_clocks]
 
 # A file of extra constraints can stand in for a layout fault, to see the check fail.

@@ -41,9 +41,14 @@ sta::set_path_divider /
 # The project's SDC places the port budgets against the routed tree, so the
 # tree is declared built and the clocks propagated. The hand-off SDC is read
 # between two markers, so that its messages can be told from the libraries'.
+# SHIFT_SDC names the shift constraints of a later release
+set sdc constraints/hpf_$mode.sdc
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+  set sdc $::env(SHIFT_SDC)
+}
 if {[info exists ::env(HANDOFF_DEF)]} {
   set ::clock_tree_built 1
-  source constraints/hpf_$mode.sdc
+  source $sdc
   set_propagated_clock [all_clocks]
 } else {
   puts "sdc begin $::env(HANDOFF_SDC)"
@@ -71,7 +76,7 @@ if {[info exists ::env(HANDOFF_WRITE)]} {
   write_sdc -no_timestamp -digits 4 $output.body
   set body [open $output.body]
   set file [open $output w]
-  puts $file "# hpf, $mode mode at $corner: constraints/hpf_$mode.sdc as timed on $::env(HANDOFF_DEF),"
+  puts $file "# hpf, $mode mode at $corner: $sdc as timed on $::env(HANDOFF_DEF),"
   puts $file "# written by scripts/handoff_timing.tcl with every port budget resolved on the routed clock tree"
   puts $file "set_units -time [sta::unit_scale_abbreviation time][sta::unit_suffix time]\
     -capacitance [sta::unit_scale_abbreviation capacitance][sta::unit_suffix capacitance]"

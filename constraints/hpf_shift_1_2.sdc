@@ -1,0 +1,31 @@
+# shift clock
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+source constraints/hpf_common.sdc
+
+# shift mode
+# test_mode = 1 puts test_clk on both functional trees, bypasses the pll and holds the reset synchronizers inactive
+set_case_analysis 1 [get_ports test_mode]
+# scan_en = 1 selects the scan inputs and holds every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+# ring_clk is stopped while the chains shift, and the ring clock mux takes test_clk
+set_case_analysis 0 [get_ports ring_clk]
+# the tester holds the core reset inactive while the chains shift
+set_case_analysis 1 [get_ports core_rst_n]
+# the tester holds the ring reset inactive while the chains shift
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# scan ports
+# The chip launches scan_in on the falling edge of test_clk at the block's pin and takes
+# scan_out on the falling edge, so each side of the pin gets half a period and no tree of
+# the chip has to be balanced against the block's. Each window is 2.0 ns either side of that edge.
+set_input_delay -clock test_clk -clock_fall -max 2000 [get_ports scan_in[*]]
+set_input_delay -clock test_clk -clock_fall -min -2000 [get_ports scan_in[*]]
+set_output_delay -clock test_clk -clock_fall -max 2000 [get_ports scan_out[*]]
+set_output_delay -clock test_clk -clock_fall -min -2000 [get_ports scan_out[*]]
+
+# functional ports
+# the functional inputs hold still while the chains shift, so one core period only keeps their paths bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {snoop_valid snoop_addr[*] snoop_opcode[*] promo_ready rbus_in_* ring_in_* ring_node_id[*]}]
+# the functional outputs are not sampled while the chains shift, so one core period only keeps their paths bounded
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {snoop_ready promo_valid promo_page[*] promo_count[*] rbus_out_* ring_out_*}]
