@@ -48,7 +48,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # constraints
 # SHIFT_SDC names the shift constraints of a later release
 set sdc constraints/hpf_$mode.sdc
-if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
   set sdc $::env(SHIFT_SDC)
 }
 set ::clock_tree_built 1

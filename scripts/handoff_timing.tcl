@@ -43,7 +43,7 @@ sta::set_path_divider /
 # between two markers, so that its messages can be told from the libraries'.
 # SHIFT_SDC names the shift constraints of a later release
 set sdc constraints/hpf_$mode.sdc
-if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
   set sdc $::env(SHIFT_SDC)
 }
 if {[info exists ::env(HANDOFF_DEF)]} {
