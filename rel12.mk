@@ -1,0 +1,55 @@
+# release 1.2: the scan ports timed against test_clk, timing models that are never optimistic
+# and the failure rates of the synchronizers
+# The layout of release 1.1 stands unchanged. It is signed off under the shift constraints of
+# release 1.2 with a frozen check that keeps every cell and wire.
+REL12_DIR := $(BUILD_DIR)/rel_1_2
+REL12_SHIFT_SDC := constraints/hpf_shift_1_2.sdc
+REL12_SIGNOFF_DIR := $(BUILD_DIR)/signoff/hpf_1_2
+
+# The first whole run is made with REL12_SIGNOFF_ARGS=--record, so that its figures join the run table.
+REL12_SIGNOFF_ARGS :=
+
+.PHONY: signoff-rel12 own-checks-rel12 own-checks-rel12-rejects handoff-rel12 check-abstract-rel12
+
+# the layout of release 1.1, with the checks, views and models of release 1.2 in their own folders
+REL12_LAYOUT = $(call layout_at,$(ECO11_DIR),eco_metal,$(REL12_SIGNOFF_DIR)) \
+               CHECKS_DIR=$(REL12_DIR)/checks VIEWS_DIR=$(REL12_DIR)/views MODEL_DIR=$(REL12_DIR)/models \
+               ANALOG_IR_REPORT=$(REL12_DIR)/checks/analog_supply_ir.rst \
+               SCAN_CHAINS=$(SCAN_CHAINS) SIGNOFF_CONFIG=signoff/hpf_1_2.toml SPARES_CHANGED=--changed \
+               SHIFT_SDC=$(REL12_SHIFT_SDC) \
+               POWER_UP_NAMES=$(ECO11_DIR)/patch/names.tsv POWER_UP_REGISTERS='$(ECO11_POWER_UP_REGISTERS)' \
+               POWER_UP_PATTERNS='000000 111111 010101 101010'
+
+signoff-rel12: eco11-layout
+	status=0; \
+	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --out $(REL12_SIGNOFF_DIR) $(REL12_SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks-rel12 || status=1; \
+	exit $$status
+
+own-checks-rel12:
+	$(MAKE) --no-print-directory own-checks $(REL12_LAYOUT)
+
+own-checks-rel12-rejects: eco11-layout
+	tests/reset_x_power_up_rejects.sh $(ECO11_DIR)/final/hpf.v $(REL12_DIR)/checks/rejects
+
+# views of release 1.2 in $(REL12_VIEWS) and their checks
+# The views are made on the routed database of release 1.1, which the flow's rules would
+# otherwise rebuild from the stages of release 1.0.
+REL12_VIEWS := $(REL12_DIR)/views
+
+$(REL12_VIEWS)/hpf.def: $(ECO11_SUMMARY)
+	mkdir -p $(@D)
+	cp $(ECO11_DIR)/final/hpf.def $@
+
+handoff-rel12: $(REL12_VIEWS)/hpf.def
+	$(MAKE) --no-print-directory -o $(abspath $(ECO11_DIR))/orfs/results/asap7/hpf/eco_metal/5_route.odb \
+	  views check-views check-model check-handoff-sdc $(REL12_LAYOUT)
+	$(MAKE) --no-print-directory check-abstract-rel12
+
+# the chip keeps the abstract of release 1.0
+check-abstract-rel12:
+	cmp $(VIEWS_DIR)/hpf.lef $(REL12_VIEWS)/hpf.lef
+	@echo "abstract of release 1.2 equals that of release 1.0"
+
+# the hand-off constraints of shift mode follow the shift file of release 1.2
+$(foreach corner,ss tt ff,$(REL12_VIEWS)/hpf_shift_$(corner).sdc): $(REL12_SHIFT_SDC)
