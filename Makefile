@@ -79,9 +79,11 @@ handoff: views
 # timing models of the block
 # One session for each mode and corner measures the arcs of every port on the final layout,
 # and the writer takes the scan ports from shift mode and all others from functional mode.
+# SHIFT_SDC=FILE times the scan ports against the shift constraints of another release.
 MODEL_DIR := $(BUILD_DIR)/models
 MODEL_SHIFT_PORTS := scan_in scan_out
-MODEL_INPUTS := scripts/block_timing.tcl constraints/hpf_func.sdc constraints/hpf_shift.sdc \
+SHIFT_SDC := constraints/hpf_shift.sdc
+MODEL_INPUTS := scripts/block_timing.tcl constraints/hpf_func.sdc $(SHIFT_SDC) \
                 constraints/hpf_common.sdc views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib
 KIT_DRIVER_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(KIT_CORNER_$(1))_nldm_220122.lib.gz
 model_mode = $(word 1,$(subst _, ,$(1)))
@@ -91,7 +93,7 @@ model_ports = $(if $(filter shift,$(call model_mode,$(1))),BLOCK_PORTS='$(addsuf
 $(MODEL_DIR)/%.arcs: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scripts/block_model.tcl $(MODEL_INPUTS)
 	mkdir -p $(@D)
 	BLOCK_MODE=$(call model_mode,$*) BLOCK_CORNER=$(KIT_CORNER_$(call model_corner,$*)) $(call model_ports,$*) \
-	  BLOCK_DEF=$(FINAL_DEF) BLOCK_SPEF=$(VIEWS_DIR)/hpf.spef BLOCK_OUT=$@.new \
+	  BLOCK_DEF=$(FINAL_DEF) BLOCK_SPEF=$(VIEWS_DIR)/hpf.spef BLOCK_OUT=$@.new SHIFT_SDC=$(SHIFT_SDC) \
 	  openroad -no_init -threads $(THREADS) -exit scripts/block_model.tcl > $(MODEL_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(MODEL_DIR)/$*.log; exit 1; }
 	mv $@.new $@

@@ -3,8 +3,9 @@ source scripts/block_timing.tcl
 
 # constraints of the mode
 # Every port is timed here from zero delay at its own clock, so the port delays of the
-# constraints only tell each port's clock, and the board's driver is left to the chip. They
-# are noted instead of set, because OpenSTA cannot take back an input delay with a reference pin.
+# constraints only tell each port's clock. They are noted instead of set, because OpenSTA
+# cannot take back an input delay with a reference pin. The board's driver and load are
+# noted too and set only for the board's run at the end.
 set port_clocks {}
 proc note_port_clock {args} {
   set clock [lindex $args [lsearch -exact $args -clock]+1]
@@ -12,15 +13,25 @@ proc note_port_clock {args} {
     dict set ::port_clocks [get_name $port] $clock
   }
 }
-foreach command {set_input_delay set_output_delay set_driving_cell} {
+set board_drivers {}
+set board_loads {}
+foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   rename $command sdc_$command
 }
 proc set_input_delay {args} { note_port_clock {*}$args }
 proc set_output_delay {args} { note_port_clock {*}$args }
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} { lappend ::board_drivers $args }
+proc set_load {args} {
+  lappend ::board_loads $args
+  sdc_set_load {*}$args
+}
+set sdc constraints/hpf_$mode.sdc
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+  set sdc $::env(SHIFT_SDC)
+}
 set ::clock_tree_built 1
-source constraints/hpf_$mode.sdc
-foreach command {set_input_delay set_output_delay set_driving_cell} {
+source $sdc
+foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   rename $command {}
   rename sdc_$command $command
 }
@@ -78,16 +89,19 @@ puts $out "index transition $transitions"
 puts $out "index clock_transition $clock_transitions"
 puts $out "index load $loads"
 
-# pin capacitance from the routed netlist and its parasitics
+# pin capacitance from the routed netlist and its parasitics, late and early
 set scene [sta::cmd_scene]
 foreach port $signal_ports {
   set net [[[sta::get_port_pin $port] term] net]
-  set capacitance 0.0
+  set capacitance {0.0 0.0}
   if {[get_property $port direction] eq "input" && $net ne "NULL"} {
-    set capacitance [sta::capacitance_sta_ui [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}]]
+    set capacitance {}
+    foreach side {max min} {
+      lappend capacitance [sta::capacitance_sta_ui [expr {[$net pin_capacitance $scene $side] + [$net wire_capacitance $scene $side]}]]
+    }
   }
   set role [expr {[lsearch -exact $clock_ports $port] >= 0 ? "clock" : "data"}]
-  puts $out [format "port %s %s %s %.4f" [get_name $port] [get_property $port direction] $role $capacitance]
+  puts $out [format "port %s %s %s %.4f %.4f" [get_name $port] [get_property $port direction] $role {*}$capacitance]
 }
 
 # forwarded clock
@@ -232,6 +246,121 @@ foreach clock_transition $clock_transitions i {0 1 2} {
           puts $out "value $name slew_min $i $j [get_property $port slew_min_rise] [get_property $port slew_min_fall]"
         }
       }
+    }
+  }
+}
+
+# board's driver and load
+# The chip's timer drives each input pin as the board's driver into the pin's capacitance
+# lumped, while on the routed net the wire's resistance stands between them, which moves
+# both the driver's delay and the edge at the first cell. The board's run times the routed
+# nets behind the real driver, and the lumped run gives the driver's delay and edge as the
+# chip's timer will compute them. Each arc at the board's point is the first less the second,
+# and the writer moves its table onto that point.
+foreach command $board_drivers {
+  set_driving_cell {*}$command
+}
+foreach command $board_loads {
+  set_load {*}$command
+}
+read_parasitics
+report_worst_slack -max -digits 1
+set board {}
+dict for {name item} $timed {
+  set port [get_ports $name]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      dict set board $name $side $edge [get_property $port slack_${side}_$edge]
+    }
+  }
+}
+
+# the driver into the lumped pin, whose wires the lumped calculator times as zero
+set_delay_calculator lumped_cap
+read_parasitics
+report_worst_slack -max -digits 1
+set driver {}
+foreach port [concat $data_inputs $clock_ports] {
+  set name [get_name $port]
+  set net [[[sta::get_port_pin $port] term] net]
+  set loads {}
+  set iterator [$net pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {![$pin is_top_level_port] && [$pin is_load]} {
+      lappend loads $pin
+    }
+  }
+  $iterator finish
+  foreach side {max min} {
+    set transitions {}
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach pin $loads {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {![string match *INF $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+      dict set driver $name $side $edge [expr {[llength $arrivals] ? [tcl::mathfunc::$side {*}$arrivals] : "-"}]
+      lappend transitions [get_property [sta::get_port_pin $port] slew_${side}_$edge]
+    }
+    puts $out "transition $name $side $transitions"
+  }
+}
+foreach command $board_loads {
+  foreach port [lindex $command end] {
+    puts $out "load [get_name $port] [lindex $command end-1]"
+  }
+}
+
+# arcs at the board's point
+proc driver_delay {name side edge} {
+  if {$name eq ""} {
+    return 0.0
+  }
+  set delay [dict get $::driver $name $side $edge]
+  if {$delay eq "-"} {
+    error "$name: no $side $edge arrival behind the board's driver"
+  }
+  return $delay
+}
+set clock_port {}
+foreach port $clock_ports {
+  foreach clock [all_clocks] {
+    if {[lsearch -exact [get_property $clock sources] [sta::get_port_pin $port]] >= 0} {
+      dict set clock_port [get_name $clock] [get_name $port]
+    }
+  }
+}
+dict for {name item} $timed {
+  lassign $item direction clock role bound constant shift has_early
+  set clock_name [expr {!$bound && [dict exists $clock_port $clock] ? [dict get $clock_port $clock] : ""}]
+  set late {}
+  set early {}
+  foreach edge {rise fall} {
+    set slack_max [dict get $board $name max $edge]
+    set slack_min [dict get $board $name min $edge]
+    # a setup-like check takes the late data and the early clock, a hold the reverse
+    if {$direction eq "input"} {
+      lappend late [expr {$slack_max eq "INF" ? "-" : $constant - $slack_max + $shift
+                          - [driver_delay $name max $edge] + [driver_delay $clock_name min rise]}]
+      lappend early [expr {$slack_min eq "INF" ? "-" : -$slack_min - $shift
+                           + [driver_delay $name min $edge] - [driver_delay $clock_name max rise]}]
+    } else {
+      lappend late [expr {$slack_max eq "INF" ? "-" : $constant - $slack_max - $shift - [driver_delay $clock_name max rise]}]
+      lappend early [expr {$slack_min eq "INF" ? "-" : $slack_min - $shift - [driver_delay $clock_name min rise]}]
+    }
+  }
+  if {$direction eq "input"} {
+    puts $out "board $name $role $late"
+    if {$has_early} {
+      puts $out "board $name hold $early"
+    }
+  } else {
+    puts $out "board $name delay_max $late"
+    if {$has_early} {
+      puts $out "board $name delay_min $early"
     }
   }
 }

@@ -2,8 +2,12 @@ set mode $::env(BLOCK_MODE)
 source scripts/block_timing.tcl
 
 # constraints of the mode, as at sign-off
+set sdc constraints/hpf_$mode.sdc
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+  set sdc $::env(SHIFT_SDC)
+}
 set ::clock_tree_built 1
-source constraints/hpf_$mode.sdc
+source $sdc
 set_propagated_clock [all_clocks]
 
 # An ICG whose SE is held at 1 passes no rising edge in the timer, which would leave the

@@ -17,7 +17,8 @@ RELATED_PIN = {"core_clk": "core_clk_out"}
 
 
 def read_arcs(path):
-    arcs = {"ports": {}, "timed": {}, "values": {}, "figures": {}, "index": {}}
+    arcs = {"ports": {}, "timed": {}, "values": {}, "figures": {}, "index": {}, "transitions": {}, "loads": {},
+            "board": {}}
     for line in open(path):
         words = line.split()
         if not words:
@@ -28,8 +29,8 @@ def read_arcs(path):
         elif kind == "index":
             arcs["index"][words[1]] = [float(word) for word in words[2:]]
         elif kind == "port":
-            name, direction, role, capacitance = words[1:5]
-            arcs["ports"][name] = (direction, role, float(capacitance))
+            name, direction, role, late, early = words[1:6]
+            arcs["ports"][name] = (direction, role, (float(late), float(early)))
         elif kind == "figure":
             arcs["figures"][words[1]] = float(words[2])
         elif kind == "timed":
@@ -38,6 +39,14 @@ def read_arcs(path):
         elif kind == "value":
             name, quantity, row, column, rise, fall = words[1:7]
             arcs["values"].setdefault((name, quantity), {})[(int(row), int(column))] = (rise, fall)
+        elif kind == "transition":
+            name, side, rise, fall = words[1:5]
+            arcs["transitions"][(name, side)] = (float(rise), float(fall))
+        elif kind == "load":
+            arcs["loads"][words[1]] = float(words[2])
+        elif kind == "board":
+            name, quantity, rise, fall = words[1:5]
+            arcs["board"][(name, quantity)] = (rise, fall)
         else:
             sys.exit(f"{path}: cannot read '{line.strip()}'")
     for key in ("corner", "mode"):
@@ -77,16 +86,43 @@ def kit_conditions(path):
     return conditions
 
 
-def table(values, edge, two_dimensional, size):
-    """Values of one edge as Liberty rows, or None where that edge is never timed."""
-    points = [[values.get((row, column), ("-", "-"))[edge] for column in range(size)]
-              for row in (range(size) if two_dimensional else [1])]
-    flat = [value for row in points for value in row]
+def points(values, edge, two_dimensional, size):
+    """Values of one edge, rounded as written, or None where that edge is never timed."""
+    rows = [[values.get((row, column), ("-", "-"))[edge] for column in range(size)]
+            for row in (range(size) if two_dimensional else [1])]
+    flat = [value for row in rows for value in row]
     if all(value == "-" for value in flat):
         return None
     if any(value == "-" or not re.fullmatch(r"-?\d+(\.\d+)?(e[-+]?\d+)?", value) for value in flat):
         sys.exit(f"some points of an arc are missing or not numbers: {flat}")
-    return ['"' + ", ".join(f"{float(value):.2f}" for value in row) + '"' for row in points]
+    return [[round(float(value), 2) for value in row] for row in rows]
+
+
+def segment(axis, value):
+    """The pair of index points that the timer interpolates or extrapolates between."""
+    position = 0
+    while position < len(axis) - 2 and value > axis[position + 1]:
+        position += 1
+    return position, (value - axis[position]) / (axis[position + 1] - axis[position])
+
+
+def lookup(rows, first_axis, second_axis, first, second):
+    """The value a timer reads from a table, linear in each variable and beyond its ends."""
+    if first_axis is None:
+        column, fraction = segment(second_axis, second)
+        row = rows[0]
+        return row[column] + fraction * (row[column + 1] - row[column])
+    row, row_fraction = segment(first_axis, first)
+    column, column_fraction = segment(second_axis, second)
+    near = rows[row][column] + column_fraction * (rows[row][column + 1] - rows[row][column])
+    far = rows[row + 1][column] + column_fraction * (rows[row + 1][column + 1] - rows[row + 1][column])
+    return near + row_fraction * (far - near)
+
+
+def table(rows):
+    if rows is None:
+        return None
+    return ['"' + ", ".join(f"{value:.2f}" for value in row) + '"' for row in rows]
 
 
 def table_group(name, template, rows):
@@ -148,7 +184,8 @@ def main():
     out = open(args.output, "w")
     out.write(f"/* hpf at {corner}, written by scripts/write_block_model.py from the routed layout.\n"
               " Arcs of the core_clk ports count from the core_clk_out pin. The timing groups with an\n"
-              " sdf_cond hold the early delays. */\n")
+              " sdf_cond hold the early delays. Each table reads the routed timing at the board's driver\n"
+              " and load of the block's constraints. */\n")
     out.write(f"library (hpf_{corner.lower()}) {{\n")
     out.write("""  delay_model : table_lookup;
   time_unit : "1ps";
@@ -209,12 +246,40 @@ def main():
                          ("VDDA", "primary_power"), ("VSSA", "primary_ground")):
         out.write(f"    pg_pin ({supply}) {{\n      voltage_name : {supply};\n      pg_type : {kind};\n    }}\n")
 
+    moves = []
+
+    def moved(arcs, name, quantity, values, edge, related, first, second):
+        """The table of one edge moved onto the arc at the board's point."""
+        rows = points(values, edge, related is not None, size)
+        board = arcs["board"].get((name, quantity), ("-", "-"))[edge]
+        if rows is None or board == "-":
+            if rows is not None or board != "-":
+                sys.exit(f"{name} {quantity}: timed at the table's points or at the board's point, not both")
+            return None
+        if related is None:
+            read = lookup(rows, None, index[second[0]], None, second[1])
+        else:
+            read = lookup(rows, index["clock_transition"], index[second[0]], first, second[1])
+        offset = float(board) - read
+        moves.append((abs(offset), offset, name, quantity))
+        return [[round(value + offset, 2) for value in row] for row in rows]
+
+    def pin_transition(arcs, name, side, edge):
+        if (name, side) not in arcs["transitions"]:
+            sys.exit(f"{name}: no {side} transition at the board's point")
+        return arcs["transitions"][(name, side)][edge]
+
     def pin_group(name, direction, capacitance):
         arcs = source(name)
         text = f"pin ({name}) {{\n"
         if not bus_of(name):
             text += f"  direction : {direction};\n"
-        text += f"  capacitance : {capacitance:.4f};\n"
+        late, early = capacitance
+        text += f"  capacitance : {late:.4f};\n"
+        # the kit's pins are lighter in an early analysis, and the board's driver must see the same
+        if direction == "input":
+            for edge in ("rise", "fall"):
+                text += f"  {edge}_capacitance : {late:.4f};\n  {edge}_capacitance_range ({early:.4f}, {late:.4f});\n"
         if name in clock_ports or name == "core_clk_out":
             text += "  clock : true;\n"
         if name == "core_clk_out":
@@ -238,15 +303,22 @@ def main():
             related = RELATED_PIN.get(timed["clock"], timed["clock"])
             two_dimensional = related != "core_clk_out"
             values = arcs["values"]
+            clock_pin = related if two_dimensional else None
             if direction == "input":
                 template = "check_by_transitions" if two_dimensional else "check_by_transition"
                 for quantity in (timed["role"], "hold") if timed["early"] else (timed["role"],):
-                    points = values.get((name, quantity))
-                    if not points:
+                    found = values.get((name, quantity))
+                    if not found:
                         sys.exit(f"{name}: no {quantity} values")
-                    text += textwrap.indent(timing_group(related, CHECK_TYPES[quantity], [
-                        ("rise_constraint", template, table(points, 0, two_dimensional, size)),
-                        ("fall_constraint", template, table(points, 1, two_dimensional, size))]), "  ")
+                    # a setup-like check takes the late data and the early clock, a hold the reverse
+                    data_side, clock_side = ("min", "max") if quantity == "hold" else ("max", "min")
+                    tables = []
+                    for edge, group in ((0, "rise_constraint"), (1, "fall_constraint")):
+                        first = pin_transition(arcs, clock_pin, clock_side, 0) if clock_pin else None
+                        second = ("transition", pin_transition(arcs, name, data_side, edge))
+                        tables.append((group, template, table(moved(arcs, name, quantity, found, edge, clock_pin,
+                                                                    first, second))))
+                    text += textwrap.indent(timing_group(related, CHECK_TYPES[quantity], tables), "  ")
             else:
                 template = "delay_by_transition_load" if two_dimensional else "delay_by_load"
                 for side in ("max", "min") if timed["early"] else ("max",):
@@ -254,11 +326,17 @@ def main():
                     slews = values.get((name, f"slew_{side}"))
                     if not delays or not slews:
                         sys.exit(f"{name}: no delay_{side} or slew_{side} values")
+                    if name not in arcs["loads"]:
+                        sys.exit(f"{name}: no board load")
+                    first = pin_transition(arcs, clock_pin, side, 0) if clock_pin else None
+                    second = ("load", arcs["loads"][name])
                     text += textwrap.indent(timing_group(related, "rising_edge", [
-                        ("cell_rise", template, table(delays, 0, two_dimensional, size)),
-                        ("rise_transition", template, table(slews, 0, two_dimensional, size)),
-                        ("cell_fall", template, table(delays, 1, two_dimensional, size)),
-                        ("fall_transition", template, table(slews, 1, two_dimensional, size))],
+                        ("cell_rise", template,
+                         table(moved(arcs, name, f"delay_{side}", delays, 0, clock_pin, first, second))),
+                        ("rise_transition", template, table(points(slews, 0, two_dimensional, size))),
+                        ("cell_fall", template,
+                         table(moved(arcs, name, f"delay_{side}", delays, 1, clock_pin, first, second))),
+                        ("fall_transition", template, table(points(slews, 1, two_dimensional, size)))],
                         early=side == "min"), "  ")
         return text + "}\n", timed is not None
 
@@ -286,6 +364,10 @@ def main():
     out.close()
     print(f"{args.output}: {timed_count} ports timed at {corner}, core_clk_out {forwarded:.1f} ps after the pll output, "
           f"port registers {figures['core_clk_register_latency'] - forwarded:.1f} ps after core_clk_out")
+    if moves:
+        _, offset, name, quantity = max(moves)
+        print(f"  tables moved onto the board's point by up to {offset:+.2f} ps ({name} {quantity}), "
+              f"{len(moves)} tables")
 
 
 if __name__ == "__main__":
