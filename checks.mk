@@ -87,9 +87,10 @@ check-handoff-sdc-rejects: $(VIEWS_DIR)/hpf_func_ss.sdc $(VIEWS_DIR)/hpf.v $(VIE
 	tests/check_handoff_sdc_rejects.sh $(VIEWS_DIR) $(FINAL_DEF) $(CHECKS_DIR)/rejects
 
 # each timing model against the flat timing of the final layout, in every mode and corner
-# The scan ports are compared in shift mode, where the model takes them from.
-MODEL_TOLERANCE := 3
-MODEL_TOLERANCE_PER_FF := 0.6
+# The scan ports are compared in shift mode, where the model takes them from. An arc may read
+# less slack than the flat timing by up to MODEL_PESSIMISM, and more by up to MODEL_OPTIMISM.
+MODEL_OPTIMISM := 1
+MODEL_PESSIMISM := 2
 MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,ss tt ff,check-model-$(mode)-$(corner)))
 .PHONY: check-model check-model-rejects $(MODEL_CHECKS)
 
@@ -97,6 +98,7 @@ $(MODEL_DIR)/flat_%.slack: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scripts/block_port
 	mkdir -p $(@D)
 	BLOCK_MODE=$(call model_mode,$*) BLOCK_CORNER=$(KIT_CORNER_$(call model_corner,$*)) $(call model_ports,$*) \
 	  BLOCK_DEF=$(FINAL_DEF) BLOCK_SPEF=$(VIEWS_DIR)/hpf.spef BLOCK_SDC=$(MODEL_DIR)/flat_$*.sdc BLOCK_OUT=$@.new \
+	  SHIFT_SDC=$(SHIFT_SDC) \
 	  openroad -no_init -threads $(THREADS) -exit scripts/block_port_slack.tcl > $(MODEL_DIR)/flat_$*.log 2>&1 \
 	  || { tail -20 $(MODEL_DIR)/flat_$*.log; exit 1; }
 	mv $@.new $@
@@ -105,7 +107,7 @@ define model_check
 check-model-$(1)-$(2): $(VIEWS_DIR)/hpf_$(2).lib $(MODEL_DIR)/flat_$(1)_$(2).slack $(FINAL_GDS)
 	python3 scripts/check_block_model.py --liberty $(VIEWS_DIR)/hpf_$(2).lib --netlist $(FINAL_NETLIST) \
 	  --flat $(MODEL_DIR)/flat_$(1)_$(2).slack --flat-sdc $(MODEL_DIR)/flat_$(1)_$(2).sdc \
-	  --driver-lib $(call KIT_DRIVER_LIB,$(2)) --tolerance $(MODEL_TOLERANCE) --tolerance-per-ff $(MODEL_TOLERANCE_PER_FF) \
+	  --driver-lib $(call KIT_DRIVER_LIB,$(2)) --optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) \
 	  $(if $(filter func,$(1)),--skip '$(MODEL_SHIFT_PORTS)') --work $(MODEL_DIR)/check_$(1)_$(2)
 endef
 $(foreach mode,func shift,$(foreach corner,ss tt ff,$(eval $(call model_check,$(mode),$(corner)))))
@@ -114,7 +116,7 @@ check-model: $(MODEL_CHECKS)
 
 check-model-rejects: $(VIEWS_DIR)/hpf_ss.lib $(MODEL_DIR)/flat_func_ss.slack
 	tests/check_block_model_rejects.sh $(VIEWS_DIR)/hpf_ss.lib $(FINAL_NETLIST) $(MODEL_DIR)/flat_func_ss \
-	  $(call KIT_DRIVER_LIB,ss) $(MODEL_TOLERANCE) $(MODEL_TOLERANCE_PER_FF) $(CHECKS_DIR)/rejects
+	  $(call KIT_DRIVER_LIB,ss) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(CHECKS_DIR)/rejects
 
 # the comparison of the abstract of release 1.1 with that of release 1.0 (eco.mk)
 .PHONY: check-abstract-rejects

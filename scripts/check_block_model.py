@@ -2,7 +2,8 @@
 
     python3 scripts/check_block_model.py --liberty build/views/hpf_ss.lib --netlist build/final/hpf.v \
       --flat build/models/flat_func_ss.slack --flat-sdc build/models/flat_func_ss.sdc \
-      --driver-lib KIT_INVBUF_RVT_SS.lib.gz --tolerance 3 --skip "scan_in scan_out" --work build/models/check_func_ss
+      --driver-lib KIT_INVBUF_RVT_SS.lib.gz --optimism 1 --pessimism 2 --skip "scan_in scan_out" \
+      --work build/models/check_func_ss
 
 One hpf instance is read from its model in a wrapper netlist of the same ports, and
 timed in a fresh OpenSTA session. The core clock is defined at the instance's
@@ -11,9 +12,10 @@ constraints are applied as written, each port delay moved from its reference
 register to the clock source of the wrapper: the core clock's delays by the
 register's late arrival (maximum) or early arrival (minimum) less the mean latency
 of core_clk_out, the others by the register's arrival from the clock port. The
-derates apply to the board's driver alone, since the model holds its own. Every port's worst setup and hold
-slack, by edge, must then match the flat session's within the tolerance, and a side
-that is timed in one session must be timed in the other.
+derates apply to the board's driver alone, since the model holds its own. Every port's
+worst setup and hold slack, by edge, may then lie above the flat session's by no more than
+the optimism allowed and below it by no more than the pessimism allowed, and a side that
+is timed in one session must be timed in the other.
 """
 
 import argparse
@@ -199,9 +201,8 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--flat-sdc", required=True)
     parser.add_argument("--driver-lib", required=True, help="the kit Liberty that holds the board's driver")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
-    parser.add_argument("--tolerance-per-ff", type=float, default=0.0,
-                        help="ps more for every fF of an input's net, which the model lumps at its pin")
+    parser.add_argument("--optimism", type=float, required=True, help="ps of model slack above the flat slack")
+    parser.add_argument("--pessimism", type=float, required=True, help="ps of model slack below the flat slack")
     parser.add_argument("--skip", default="", help="ports (bus names) that this mode leaves to another")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -235,8 +236,8 @@ def main():
 
     skipped = set(args.skip.split())
     failures = []
-    worst = {}
-    tightest = None
+    optimistic = {}
+    pessimistic = {}
     compared = 0
     untimed = 0
     for port, (direction, flat_values) in sorted(flat["slacks"].items()):
@@ -258,31 +259,34 @@ def main():
                 continue
             difference = float(model_value) - float(flat_value)
             group = f"{direction} {quantity.split()[0]}"
-            if group not in worst or abs(difference) > abs(worst[group][0]):
-                worst[group] = (difference, port, quantity)
-            allowed = args.tolerance + args.tolerance_per_ff * flat["capacitances"].get(port, 0.0)
-            if tightest is None or abs(difference) / allowed > abs(tightest[0]) / tightest[1]:
-                tightest = (difference, allowed, port, quantity)
-            if abs(difference) > allowed:
-                failures.append(f"{port} {quantity}: flat {float(flat_value):.1f} ps, model {float(model_value):.1f} ps, "
-                                f"{difference:+.1f} ps, {allowed:.1f} ps allowed")
+            if group not in optimistic or difference > optimistic[group][0]:
+                optimistic[group] = (difference, port, quantity)
+            if group not in pessimistic or difference < pessimistic[group][0]:
+                pessimistic[group] = (difference, port, quantity)
+            if difference > args.optimism:
+                failures.append(f"{port} {quantity}: flat {float(flat_value):.2f} ps, model {float(model_value):.2f} ps, "
+                                f"{difference:.2f} ps optimistic, {args.optimism:g} ps allowed")
+            elif difference < -args.pessimism:
+                failures.append(f"{port} {quantity}: flat {float(flat_value):.2f} ps, model {float(model_value):.2f} ps, "
+                                f"{-difference:.2f} ps pessimistic, {args.pessimism:g} ps allowed")
     if compared == 0:
         failures.append("no port was compared")
 
     print(f"model {args.liberty} against the flat {flat['mode']} timing at {flat['corner']}: {compared} ports compared, "
           f"{untimed} untimed in both, {len(skipped)} port groups left to another mode")
-    for group, (difference, port, quantity) in sorted(worst.items()):
-        print(f"  {group:<14} worst difference {difference:+6.2f} ps at {port} ({quantity})")
-    if tightest:
-        difference, allowed, port, quantity = tightest
-        print(f"  nearest the tolerance: {port} ({quantity}), {difference:+.2f} ps of {allowed:.2f} ps allowed")
+    # model slack less flat slack, so the most optimistic arc has the largest difference
+    for group in sorted(optimistic):
+        high, high_port, high_quantity = optimistic[group]
+        low, low_port, low_quantity = pessimistic[group]
+        print(f"  {group:<13} most optimistic {high:+6.2f} ps at {high_port} ({high_quantity}), "
+              f"most pessimistic {low:+6.2f} ps at {low_port} ({low_quantity})")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:
         print(f"FAIL ... {len(failures) - 20} more")
     if failures:
         sys.exit(1)
-    print(f"PASS model within {args.tolerance:g} ps and {args.tolerance_per_ff:g} ps/fF of the flat timing")
+    print(f"PASS model at most {args.optimism:g} ps optimistic and {args.pessimism:g} ps pessimistic against the flat timing")
 
 
 if __name__ == "__main__":
