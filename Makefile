@@ -68,13 +68,14 @@ gds: $(FINAL_GDS)
 # abstract, timing models, netlist, layout, parasitics and constraints in build/views
 views: $(VIEWS)
 
-# the views and their checks: abstract and models, models against the flat timing, constraints,
-# for release 1.0 and then for release 1.1 (eco.mk)
-handoff: views
-	status=0; \
-	$(MAKE) --no-print-directory check-views check-model check-handoff-sdc || status=1; \
-	$(MAKE) --no-print-directory handoff-eco11 || status=1; \
-	exit $$status
+# the views of the current release and their checks: abstract and models, models against the
+# flat timing, constraints (release 1.2, rel12.mk); the abstract must equal that of release 1.0
+handoff: handoff-rel12
+
+# the views of release 1.0 in build/views and their checks, as the current scripts write them
+.PHONY: handoff-1.0
+handoff-1.0: views
+	$(MAKE) --no-print-directory check-views check-model check-handoff-sdc
 
 # timing models of the block
 # One session for each mode and corner measures the arcs of every port on the final layout,
@@ -130,3 +131,4 @@ check-floorplan-rejects: $(PLACE_DEF)
 # own checks and the whole sign-off
 include checks.mk
 include eco.mk
+include rel12.mk

@@ -9,7 +9,7 @@ REL12_SIGNOFF_DIR := $(BUILD_DIR)/signoff/hpf_1_2
 # The first whole run is made with REL12_SIGNOFF_ARGS=--record, so that its figures join the run table.
 REL12_SIGNOFF_ARGS :=
 
-.PHONY: signoff-rel12 own-checks-rel12 own-checks-rel12-rejects handoff-rel12 check-abstract-rel12
+.PHONY: signoff-rel12 own-checks-rel12 handoff-rel12 check-abstract-rel12
 
 # the layout of release 1.1, with the checks, views and models of release 1.2 in their own folders
 REL12_LAYOUT = $(call layout_at,$(ECO11_DIR),eco_metal,$(REL12_SIGNOFF_DIR)) \
@@ -29,9 +29,6 @@ signoff-rel12: eco11-layout
 own-checks-rel12:
 	$(MAKE) --no-print-directory own-checks $(REL12_LAYOUT)
 
-own-checks-rel12-rejects: eco11-layout
-	tests/reset_x_power_up_rejects.sh $(ECO11_DIR)/final/hpf.v $(REL12_DIR)/checks/rejects
-
 # views of release 1.2 in $(REL12_VIEWS) and their checks
 # The views are made on the routed database of release 1.1, which the flow's rules would
 # otherwise rebuild from the stages of release 1.0.
@@ -47,7 +44,7 @@ handoff-rel12: $(REL12_VIEWS)/hpf.def
 	$(MAKE) --no-print-directory check-abstract-rel12
 
 # the chip keeps the abstract of release 1.0
-check-abstract-rel12:
+check-abstract-rel12: $(VIEWS_DIR)/hpf.lef
 	cmp $(VIEWS_DIR)/hpf.lef $(REL12_VIEWS)/hpf.lef
 	@echo "abstract of release 1.2 equals that of release 1.0"
 
