@@ -16,13 +16,16 @@ set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 # scan ports
-# The chip launches scan_in on the falling edge of test_clk at the block's pin and takes
-# scan_out on the falling edge, so each side of the pin gets half a period and no tree of
-# the chip has to be balanced against the block's. Each window is 2.0 ns either side of that edge.
-set_input_delay -clock test_clk -clock_fall -max 2000 [get_ports scan_in[*]]
-set_input_delay -clock test_clk -clock_fall -min -2000 [get_ports scan_in[*]]
-set_output_delay -clock test_clk -clock_fall -max 2000 [get_ports scan_out[*]]
-set_output_delay -clock test_clk -clock_fall -min -2000 [get_ports scan_out[*]]
+# The chip launches scan_in on the falling edge of test_clk and takes scan_out on the falling
+# edge, so each side of the pin gets half a period and no tree of the chip has to be balanced
+# against the block's. Each window is 2.0 ns either side of that edge, counted as every port
+# budget is from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set test_arrival [at_mean_arrival test_clk]
+set_input_delay {*}$test_arrival -clock_fall -max 2000 [get_ports scan_in[*]]
+set_input_delay {*}$test_arrival -clock_fall -min -2000 [get_ports scan_in[*]]
+set_output_delay {*}$test_arrival -clock_fall -max 2000 [get_ports scan_out[*]]
+set_output_delay {*}$test_arrival -clock_fall -min -2000 [get_ports scan_out[*]]
 
 # functional ports
 # the functional inputs hold still while the chains shift, so one core period only keeps their paths bounded

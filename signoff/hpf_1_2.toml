@@ -19,13 +19,12 @@ name = "shift"
 sdc = ["constraints/hpf_shift_1_2.sdc"]
 
 # scan ports
-# Release 1.2 times them at the pin, against the falling edge of test_clk on which the chip
-# launches scan_in and takes scan_out, with a window of 2.0 ns either side of that edge.
+# Release 1.2 times them against the falling edge of test_clk, on which the chip launches scan_in
+# and takes scan_out, with a window of 2.0 ns either side of that edge.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [-2.0, 2.0]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -33,7 +32,6 @@ load_ff = 5.0
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [-2.0, 2.0]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
