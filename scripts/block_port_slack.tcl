@@ -31,7 +31,15 @@ set forwarded [sta::get_port_pin [get_ports core_clk_out]]
 puts $out "figure core_clk_out_latency_max [get_property $forwarded arrival_max_rise]"
 puts $out "figure core_clk_out_latency_min [get_property $forwarded arrival_min_rise]"
 
-# registers that the port budgets count from
+# registers that the port budgets count from, and the clock edges their arrivals include
+# A budget on -clock_fall counts from the falling edge at its register, so both edges are written.
+foreach clock [all_clocks] {
+  set edges {}
+  foreach time [$clock waveform] {
+    lappend edges [sta::time_sta_ui $time]
+  }
+  puts $out "clock [get_name $clock] $edges"
+}
 set file [open $::env(BLOCK_SDC)]
 set written [read $file]
 close $file
@@ -41,7 +49,13 @@ foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)
 }
 foreach name [dict keys $references] {
   set pin [get_pins $name]
-  puts $out "reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+  set arrivals {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      lappend arrivals [get_property $pin arrival_${side}_$edge]
+    }
+  }
+  puts $out "reference $name $arrivals"
 }
 
 # worst slack and capacitance of every port

@@ -46,7 +46,7 @@ QUANTITIES = ("setup rise", "setup fall", "hold rise", "hold fall")
 
 
 def read_flat(path):
-    flat = {"figures": {}, "references": {}, "slacks": {}, "capacitances": {}}
+    flat = {"figures": {}, "references": {}, "slacks": {}, "capacitances": {}, "clocks": {}}
     for line in open(path):
         words = line.split()
         if not words:
@@ -56,7 +56,10 @@ def read_flat(path):
         elif words[0] == "figure":
             flat["figures"][words[1]] = float(words[2])
         elif words[0] == "reference":
-            flat["references"][words[1]] = (float(words[2]), float(words[3]))
+            late_rise, early_rise, late_fall, early_fall = (float(word) for word in words[2:6])
+            flat["references"][words[1]] = {"rise": (late_rise, early_rise), "fall": (late_fall, early_fall)}
+        elif words[0] == "clock":
+            flat["clocks"][words[1]] = [float(word) for word in words[2:]]
         elif words[0] == "slack":
             flat["slacks"][words[1]] = (words[2], words[3:7])
         elif words[0] == "capacitance":
@@ -155,10 +158,12 @@ def wrapper_sdc(commands, flat):
             reference = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", rest)
             arrival = 0.0
             if reference:
-                if reference.group(1) not in flat["references"]:
-                    sys.exit(f"no arrival of the reference register {reference.group(1)}")
-                late, early = flat["references"][reference.group(1)]
-                arrival = late if side == "max" else early
+                if reference.group(1) not in flat["references"] or clock not in flat["clocks"]:
+                    sys.exit(f"no arrival of the reference register {reference.group(1)} or no edges of {clock}")
+                # the register's arrival holds the time of the edge that the budget counts from
+                edge = "fall" if re.search(r"(^| )-clock_fall\b", rest) else "rise"
+                late, early = flat["references"][reference.group(1)][edge]
+                arrival = (late if side == "max" else early) - flat["clocks"][clock][0 if edge == "rise" else 1]
                 rest = rest.replace(reference.group(0) + " ", "")
             # an input launched later arrives later, an output captured later leaves more time
             shift = arrival - pin_clocks.get(clock, 0.0)
