@@ -5,8 +5,9 @@ Release 1.2 changes no layout. Its timing models are written again on the final
 layout and parasitics of release 1.1, so that no arc reads more slack than the
 flat timing of the block, and the scan ports are timed against ``test_clk`` in
 scan shift with the constraints of release 1.2
-(``constraints/hpf_shift_1_2.sdc``). The figures below come from commit 16f55d2,
-with the models, the flat sessions and the checks in the build folder
+(``constraints/hpf_shift_1_2.sdc``, whose scan windows count from the falling
+edge at the mean ``test_clk`` register). The figures below come from commit
+380c45c, with the models, the flat sessions and the checks in the build folder
 ``build-models12`` (4 threads a session, three sessions side by side):
 
 .. code-block:: text
@@ -81,7 +82,13 @@ every ``scan_in`` bit and an early clock-to-output arc on every ``scan_out``
 bit (2,586 arc sets against 2,570).
 
 The check now fails an arc that reads more than 1 ps more slack than the flat
-timing or more than 2 ps less, in place of 3 ps and 0.6 ps a fF either way.
+timing or more than 2 ps less, in place of 3 ps and 0.6 ps a fF either way. Its
+first run on the shift constraints of release 1.2 failed every scan port by
+4.8 ps at SS and 7.5 ps at TT, ``scan_in`` setup optimistic and ``scan_out``
+setup pessimistic, on models that had not changed. The check had moved the
+windows, which count from the falling edge at their register, by that
+register's rising-edge arrival. The flat sessions now write both edges of each
+reference register, and the check takes the edge that the window names.
 
 Results
 -------
@@ -237,6 +244,5 @@ are not part of the check.
 Open
 ----
 
-The hand-off constraints (``hpf_shift_{ss,tt,ff}.sdc``) are still written from
-the shift constraints of release 1.1, and no sign-off run was made with those
-of release 1.2. The other drivers above were tried at SS only.
+No sign-off run and no hand-off constraints were made here. The other drivers
+above were tried at SS only.
