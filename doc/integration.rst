@@ -95,9 +95,13 @@ Timing models
 
 Each model holds one cell, ``hpf``, timed on the final layout with the kit's
 Liberty of its corner and the derates of the block's constraints. The arcs
-carry no clock uncertainty, and the chip must not derate them again. Every
-input has the capacitance of its routed net, pins and wire together. The arcs
-are tables over the transition at the pin and the load on the output.
+carry no clock uncertainty, and the chip must not derate them again. The arcs
+are tables over the transition at the pin and the load on the output. They give
+the block's flat timing exactly when every input, ``ring_clk`` and ``test_clk``
+included, is driven by a BUFx4_ASAP7_75t_R with a sharp edge at its input and
+every output drives 5 fF, as in `Pins`_. Every input has the capacitance of its
+routed net, pins and wire together, with the early capacitance of its pins as a
+range.
 
 The chip creates its core clock on the instance's ``core_clk_out`` pin, with a
 period of 1,000 ps, and propagates it from there. ``ring_clk`` and
@@ -134,10 +138,10 @@ where the block uses 30 ps for setup and 8 ps for hold. Every arc of a
      - recovery, without the tree's insertion
    * - ``scan_in``
      - ``test_clk``
-     - setup in scan shift, without the tree's insertion
+     - setup and hold in scan shift
    * - ``scan_out``
      - ``test_clk``
-     - clock to output in scan shift, late only, without the tree's insertion
+     - clock to output in scan shift, late and early
    * - ``ring_clk``, ``test_clk``
      -
      - clock pins, with the earliest and latest insertion of their tree
@@ -188,12 +192,17 @@ On the layout of the run record *Block timing models*, ``core_clk_out`` follows
 at TT, and 28.0 and 24.9 ps at FF. The offsets are 212.2, 159.8 and 130.9 ps.
 The models of every later layout state their own figures.
 
-The block's constraints bound ``core_rst_n``, ``ring_rst_n``, ``scan_in`` and
-``scan_out`` by 1 ns with clock latency ignored and check no hold on them, so
-their arcs hold the path and the register's check, or its clock to output,
-without the tree's insertion. The chip must bound these ports the same way.
-Timed against their clock instead, the inputs come out pessimistic and
-``scan_out`` optimistic by up to the latest insertion of the ``test_clk`` tree.
+The block's constraints bound ``core_rst_n`` and ``ring_rst_n`` by 1 ns with
+clock latency ignored and check no hold on them, so their arcs hold the path and
+the register's recovery without the tree's insertion. The chip must bound these
+two ports the same way (see `Resets`_).
+
+In scan shift the chip launches ``scan_in`` and captures ``scan_out`` on the
+falling edge of ``test_clk``, within the windows given in `Test`_. The arcs of
+the scan ports count from the rising edge of ``test_clk`` at the block's pin and
+hold the insertion of the block's tree. The chip times ``scan_in`` setup and
+hold and ``scan_out`` late and early against its own ``test_clk`` at that pin,
+and no longer bounds these ports by 1 ns.
 
 Not in the models:
 
@@ -201,16 +210,19 @@ Not in the models:
   of ``test_mode`` and ``scan_en``, which both modes hold constant,
 * the PLL's minimum period and pulse widths on ``REFCLK``, which the chip must
   meet at ``ref_clk`` as `Controller clock`_ states,
-* the resistance of the port nets, because each input's whole capacitance is
-  placed at its pin. On the longest nets (``rbus_in_*``, up to 21 fF) the model
-  reads setup up to 11 ps pessimistic and hold up to 10 ps optimistic at SS
-  with the board's driver of `Pins`_, and 7 and 6 ps at FF,
+* timing with another driver on an input or another load on an output than
+  those of `Pins`_. Away from that point the tables follow an ideal edge at the
+  pin. On the longest ``rbus_in`` nets a BUFx2_ASAP7_75t_R read hold up to 3.9
+  ps optimistic and a BUFx12_ASAP7_75t_R setup up to 4.7 ps optimistic at SS. A
+  chip that drives these ports otherwise must time their nets flat with
+  ``hpf.spef``, or keep that much margin,
 * a load on ``core_clk_out`` other than 5 fF, which moves the pin's latency and
   the offset with it.
 
 ``make check-model`` times each model in a wrapper netlist against the flat
-timing of the final layout in both modes, within the tolerance of :doc:`spec`,
-*Timing models*.
+timing of the final layout in both modes, with the board's driver and load, and
+fails any arc more than 1 ps optimistic or 2 ps pessimistic (see :doc:`spec`,
+*Timing models*).
 
 Placement and supplies
 ----------------------
@@ -322,6 +334,15 @@ statistics and keeps the ring registers. A ring reset alone returns the ring
 registers to their reset values, which turns sampling off, and never stops the
 core clock. Neither touches the read-return bus.
 
+The chip times no hold or removal window at ``core_rst_n`` and ``ring_rst_n``,
+and the reset may be released at any point of the clock cycle.
+Each input only clears the first two flops of its synchronizer, at once and
+without a clock, and a release inside their recovery or removal window at most
+moves the release one clock edge later (see :doc:`spec`, *Timing budgets*). The
+block bounds the path from each pin to its synchronizer by 1.0 ns, so that the
+assertion reaches both flops within one core period. The models carry that
+bound as a recovery arc without the tree's insertion (see `Timing models`_).
+
 Register ring
 -------------
 
@@ -346,6 +367,24 @@ flop on them inverts the data it passes on. The chain lengths, the lockup latch
 and the seven flops left off the chains are given in :doc:`spec`, *Scan chains*.
 In the RTL ``scan_out`` is tied low, because the chains are stitched after
 placement, so pattern generation must use the stitched netlist.
+
+From release 1.2 the chip crosses each boundary between its chains and the
+block's on the falling edge of ``test_clk`` at the block's pin (see
+:doc:`spec`, *Scan interface*). It launches ``scan_in[i]`` on that edge, for
+example from a lockup latch at the end of its segment that is transparent while
+``test_clk`` is low, and takes ``scan_out[i]`` on the next falling edge, for
+example with a falling-edge flop at the head of its next segment. The chip must
+time both ports in shift against ``test_clk`` at the block's pin, with the
+models' setup and hold arcs of ``scan_in`` and the late and early clock-to-output
+arcs of ``scan_out``, which include the block's tree. The windows count from
+the falling edge at the block's ``test_clk`` registers, ``port_register_latency``
+after the pin. Measured at the pin, the chip's launch must change
+``scan_in[i]`` within 1.75 ns of the falling edge, and its capture must need
+``scan_out[i]`` for no more than 1.75 ns either side of the falling edge, which
+meets the budgets of :doc:`spec`, *Scan interface*, at every corner. These
+windows hold the chip's clock skew to the block's pin, its latch or flop and
+its wires. Nothing of the chip's ``test_clk`` tree has to be balanced against
+the block's.
 
 Changes after tape-out
 ----------------------

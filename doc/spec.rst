@@ -901,6 +901,69 @@ chains (``ack_q``, ``loaded_q``, ``cfg_q`` and ``snapshot_q`` in the core, and
 values that depend on the new flops, so capture patterns must be generated again
 for release 1.1, or those bits masked.
 
+Scan interface
+~~~~~~~~~~~~~~
+
+In scan shift the chip joins the block's eight chains to its own, all on
+``test_clk``. From release 1.2 each boundary between the chip's chain and the
+block's is crossed on the falling edge of ``test_clk`` as it reaches the
+block's ``test_clk`` pin.
+
+* The chip launches ``scan_in[i]`` on the falling edge, normally from a lockup
+  latch at the end of its chain segment that is transparent while ``test_clk``
+  is low. The block's first flop takes the bit on the next rising edge.
+* The block launches ``scan_out[i]`` on the rising edge, from the last flop of
+  the chain. The chip takes it on the following falling edge, normally with a
+  flop clocked on the falling edge at the head of its next chain segment.
+
+The block's ``test_clk`` tree delays the rising edge by about 0.2 to 0.3 ns
+before it reaches the chains, and the chip's own tree to its scan flops has no
+relation to that. With both sides on the same rising edge, hold at each
+boundary would rest on the difference between two trees that nothing balances
+in shift. The half-period crossing leaves 5.0 ns between launch and capture and
+5.0 ns between capture and the next launch, so neither tree needs to match the
+other, and the chip meets the budgets below with any lockup latch or
+falling-edge flop it places near the block. Half a period is far more than a
+port path needs at 100 MHz, so nothing is lost.
+
+Both budgets count from the falling edge of ``test_clk`` at the mean clock
+arrival of the block's ``test_clk`` registers, as every port budget does (see
+`Clock at the port registers`_). ``scan_in[i]`` may change from 2.0 ns before
+to 2.0 ns after that edge, and the chip needs ``scan_out[i]`` stable from 2.0
+ns before to 2.0 ns after it. Each window takes the chip's clock skew to the
+block, its latch or flop and its wire, and the block keeps the rest. The mean
+arrival follows the block's pin by L\ :sub:`test`, which the timing models give
+as ``port_register_latency`` on ``test_clk`` (245.3 ps at SS and 153.2 ps at FF
+on the layout of release 1.1). Measured at the pin, the windows therefore run
+from 2.0 ns - L\ :sub:`test` before the falling edge to 2.0 ns +
+L\ :sub:`test` after it, so a chip that keeps both ports within 1.75 ns of the
+falling edge at the pin meets them at every corner.
+
+.. list-table:: Scan port budgets (shift mode, against the falling edge of ``test_clk`` at the registers)
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Port
+     - Outside
+     - Inside
+   * - ``scan_in[i]``
+     - input delay -2.0 ns to 2.0 ns
+     - setup: 5.0 - 2.0 - 0.03 = 2.97 ns from the pin to the first flop,
+       less the first flop's clock skew to the mean arrival. Hold: the bit
+       changes at least 5.0 - 2.0 = 3.0 ns after the rising edge, which the
+       first flop's skew to the mean arrival, hold time and 8 ps uncertainty
+       must stay below.
+   * - ``scan_out[i]``
+     - output delay -2.0 ns to 2.0 ns
+     - late: the last flop's skew to the mean arrival, clock to output and
+       path to the pin within 5.0 - 2.0 - 0.03 = 2.97 ns of the rising edge.
+       Early: the bit changes only after a rising edge, 3.0 ns after the window
+       of the previous falling edge has closed.
+
+The constraints of releases 1.0 and 1.1 bounded both ports by 1 ns with clock
+latency ignored and timed no hold on them. Release 1.2 times them under these
+budgets in its own shift constraints. The layout is that of release 1.1.
+
 Clocking
 --------
 
@@ -1130,13 +1193,26 @@ reason.
      - asynchronous to every clock
    * - ``core_rst_n`` and ``ring_rst_n`` to their synchronizers
      - at most 1.0 ns, no hold or removal check
-     - asserted asynchronously, released on the clock
+     - asserted asynchronously, released on the clock (see below)
    * - ring register to ``u_pll/EN``
      - at most 1.0 ns
      - asynchronous control of the PLL
    * - ``scan_in`` and ``scan_out``
      - at most 1.0 ns
      - unused while ``scan_en`` is 0
+
+Each reset input drives only the asynchronous clear of the first two flops of
+its synchronizer (`Reset synchronizer`_), whose data input is tied high, so no
+data path starts at the pin. The assertion clears both flops at once, without a
+clock edge, so it has no setup or hold window to meet. The release can fall
+anywhere in the clock cycle. Inside the recovery or removal window of the first
+flop it can leave that flop metastable or release it one edge later, and the
+second flop gives it a whole cycle to settle (see *Synchronizer failure rates*).
+The release edge then moves by one edge at most, as `Assertion and release`_
+allows. A hold or removal check on these inputs would only report the case
+that the synchronizer is built to absorb, so none is made. The 1.0 ns bound
+keeps the path from the pin short, so that the assertion reaches both flops
+within one core period.
 
 SLVT cells are at most 32% of all cells. Flops and clock cells are LVT.
 
@@ -1179,8 +1255,9 @@ Timing models
 
 The block's Liberty models are measured on the final layout, in one timing
 session for each mode and corner with the kit's Liberty of the corner, the
-mode's constraints with the tree built and the extracted parasitics. Every port
-gets zero input or output delay at its own clock, no uncertainty and no driver.
+mode's constraints with the tree built and the extracted parasitics. The tables
+are measured with an ideal edge at every input and clock pin, zero input or
+output delay at the port's own clock and no uncertainty.
 At each point of the tables below, an input's setup is its late data delay to
 the register plus the register's setup less the early capture insertion, its
 hold the late capture insertion plus the hold less the early data delay, and an
@@ -1190,6 +1267,16 @@ whose latency from ``u_pll/CLKOUT`` is taken as the mean of its late and early
 arrival. Ports that the constraints bound with clock latency ignored keep arcs
 without insertion. The scan ports come from the shift session and all others
 from the functional one.
+
+Each table is then moved so that it gives the routed timing exactly at the
+board's point, the driver and load of :doc:`integration`, *Pins*, with no edge
+at the driver's input. The session times the routed nets behind the board's
+driver, and times the same driver again into each pin's capacitance lumped, as
+a chip's timer reads the model. The arc at the board's point is the first
+timing less the driver's lumped delay on the data pin and on the related clock
+pin, and each table is shifted by its difference from the table read at the
+board's edges and load. Every input pin carries the capacitance of its routed
+net, with the early capacitance of its loads as a range.
 
 .. list-table:: Table indices of the timing models
    :header-rows: 1
@@ -1210,12 +1297,13 @@ same uncertainty, driver, loads and exceptions, and each port delay is moved
 from its reference register to the wrapper's clock: by the register's late
 arrival for maximum delays and its early arrival for minimum delays, less the
 mean latency of ``core_clk_out`` for the core clock. Every port's worst setup
-and hold slack, for each edge, must then lie within 3 ps plus 0.6 ps for each
-fF of the input's net capacitance of the flat timing, and a check present in
-one must be present in the other. The part per fF covers the port nets, which
-the model lumps at the pin where the flat timing sees their resistance as well.
-On the routed layout the difference reached 10.8 ps on a net of 20.9 fF at SS,
-against 1.6 ps on nets below 2 fF.
+and hold slack, for each edge, may then read at most 1 ps more than the flat
+timing and at most 2 ps less, and a check present in one must be present in the
+other. The models must never be optimistic, and the 1 ps holds only the
+rounding of the tables. The 2 ps bound keeps the pessimism that a chip inherits
+from the models well inside its 8 ps hold uncertainty, while leaving room above
+the rounding and interpolation of the tables. Both bounds hold at the board's
+point only.
 
 Memories
 --------
