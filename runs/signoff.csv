@@ -31,3 +31,19 @@ hpf_1_1,setup_slack_ns,0.125005
 hpf_1_1,synth_cells,37605
 hpf_1_1,timed_endpoints,41650
 hpf_1_1,wire_length_um,425870
+hpf_1_2,bench_cycles_per_page,2
+hpf_1_2,bench_promotion_latency,14
+hpf_1_2,cell_area_um2,7089.61
+hpf_1_2,core_area_um2,40241.7
+hpf_1_2,die_area_um2,41125.2
+hpf_1_2,die_aspect,1.39465
+hpf_1_2,excepted_endpoints,2311
+hpf_1_2,exceptions,22
+hpf_1_2,hold_slack_ns,0.00255
+hpf_1_2,max_delays_ns,1
+hpf_1_2,period_ns,10
+hpf_1_2,power_mw,85.597
+hpf_1_2,setup_slack_ns,0.125005
+hpf_1_2,synth_cells,37605
+hpf_1_2,timed_endpoints,41650
+hpf_1_2,wire_length_um,425870
