@@ -1,0 +1,2 @@
+# drops the settling time of the LOCK synchronizer
+/^lock,/d
