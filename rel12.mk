@@ -38,9 +38,12 @@ $(REL12_VIEWS)/hpf.def: $(ECO11_SUMMARY)
 	mkdir -p $(@D)
 	cp $(ECO11_DIR)/final/hpf.def $@
 
+# The views are written before the checks start, so that the checks may run side by side.
+REL12_ROUTED = $(abspath $(ECO11_DIR))/orfs/results/asap7/hpf/eco_metal/5_route.odb
+
 handoff-rel12: $(REL12_VIEWS)/hpf.def
-	$(MAKE) --no-print-directory -o $(abspath $(ECO11_DIR))/orfs/results/asap7/hpf/eco_metal/5_route.odb \
-	  views check-views check-model check-handoff-sdc $(REL12_LAYOUT)
+	$(MAKE) --no-print-directory -o $(REL12_ROUTED) views $(REL12_LAYOUT)
+	$(MAKE) --no-print-directory -o $(REL12_ROUTED) check-views check-model check-handoff-sdc $(REL12_LAYOUT)
 	$(MAKE) --no-print-directory check-abstract-rel12
 
 # the chip keeps the abstract of release 1.0
