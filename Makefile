@@ -131,4 +131,5 @@ check-floorplan-rejects: $(PLACE_DEF)
 # own checks and the whole sign-off
 include checks.mk
 include eco.mk
+include sync.mk
 include rel12.mk

@@ -26,8 +26,23 @@ signoff-rel12: eco11-layout
 	$(MAKE) --no-print-directory own-checks-rel12 || status=1; \
 	exit $$status
 
+# the own checks of the layout, and the failure rates of the synchronizers on the sign-off
+# run's extraction (sync.mk)
+REL12_MTBF = MTBF_DIR=$(REL12_DIR)/mtbf MTBF_SPEF=$(REL12_SIGNOFF_DIR)/parasitics/SS.spef
+
 own-checks-rel12:
-	$(MAKE) --no-print-directory own-checks $(REL12_LAYOUT)
+	status=0; \
+	$(MAKE) --no-print-directory own-checks $(REL12_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory mtbf $(REL12_MTBF) || status=1; \
+	exit $$status
+
+# the model check and the failure-rate check must fail on their bad inputs
+.PHONY: own-checks-rel12-rejects
+own-checks-rel12-rejects:
+	status=0; \
+	$(MAKE) --no-print-directory check-model-rejects $(REL12_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory mtbf-rejects $(REL12_MTBF) || status=1; \
+	exit $$status
 
 # views of release 1.2 in $(REL12_VIEWS) and their checks
 # The views are made on the routed database of release 1.1, which the flow's rules would

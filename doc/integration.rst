@@ -343,6 +343,56 @@ block bounds the path from each pin to its synchronizer by 1.0 ns, so that the
 assertion reaches both flops within one core period. The models carry that
 bound as a recovery arc without the tree's insertion (see `Timing models`_).
 
+Synchronizer failure rates
+--------------------------
+
+On the layout of release 1.1, which release 1.2 keeps, the block's
+synchronizers fail 4.1e-6 times in 10\ :sup:`9` hours at SS (MTBF 2.8e10
+years), against the block's share of 0.01 FIT (see :doc:`spec`, *Synchronizer
+failure rates*). The figures hold at the worst event rates of the
+specification and take no clock jitter off the settling time. With the 30 ps of
+setup uncertainty taken off, the total rises to about 2.5e-5 FIT.
+
+.. list-table:: Synchronizer failure rates at SS (``make mtbf``)
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - Synchronizer
+     - Clock
+     - Settling time (ps)
+     - MTBF (years)
+     - FIT
+   * - core reset, release
+     - ``core_clk``
+     - 903.5
+     - 2.8e10
+     - 4.1e-6
+   * - core reset, assertion
+     - ``core_clk``
+     - 778.7
+     - 6.4e14
+     - 1.8e-10
+   * - ``req``
+     - ``core_clk``
+     - 901.8
+     - 2.0e20
+     - 5.6e-16
+   * - answer to the crossing reset
+     - ``core_clk``
+     - 877.0
+     - 1.2e18
+     - 9.5e-14
+   * - ring reset, ``LOCK``, ``ack``, crossing reset
+     - ``ring_clk``
+     - 4,860 to 4,907
+     - above 1e115
+     - below 1e-110
+   * - block
+     -
+     -
+     - 2.8e10
+     - 4.1e-6
+
 Register ring
 -------------
 

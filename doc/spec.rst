@@ -1207,7 +1207,7 @@ data path starts at the pin. The assertion clears both flops at once, without a
 clock edge, so it has no setup or hold window to meet. The release can fall
 anywhere in the clock cycle. Inside the recovery or removal window of the first
 flop it can leave that flop metastable or release it one edge later, and the
-second flop gives it a whole cycle to settle (see *Synchronizer failure rates*).
+second flop gives it a whole cycle to settle (see `Synchronizer failure rates`_).
 The release edge then moves by one edge at most, as `Assertion and release`_
 allows. A hold or removal check on these inputs would only report the case
 that the synchronizer is built to absorb, so none is made. The 1.0 ns bound
@@ -1215,6 +1215,53 @@ keeps the path from the pin short, so that the assertion reaches both flops
 within one core period.
 
 SLVT cells are at most 32% of all cells. Flops and clock cells are LVT.
+
+Synchronizer failure rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's synchronizers together must fail less than once in 10\ :sup:`11`
+device hours (0.01 FIT). The chip's budget for synchronization failures is
+taken as 1 FIT over all its crossings, shared by up to 100 blocks like this
+one. Each synchronizer fails at the rate
+
+.. math::
+
+   \lambda = T_w \, f_{clock} \, f_{data} \, e^{-t_r / \tau}
+
+and the block's rate is their sum. The resolution time t\ :sub:`r` is the
+capture period less the first stage's clock to output, the wire and gates to
+the second stage, the second stage's setup and the skew between the two
+stages, counted only against the settling time. It is measured at SS on the
+final layout with its extracted parasitics, without derates or uncertainty.
+The time constant τ and the window T\ :sub:`w` of each first-stage cell are
+simulated with the kit's transistor netlists and device models at SS (0.63 V,
+100 C). For the asynchronous-reset flops of the reset synchronizers they
+concern the release of the reset. The assertion of each reset is taken through
+the plain flops of its synchronizer (`Reset synchronizer`_), so their pair is
+counted as a synchronizer too.
+
+.. list-table:: Worst event rates at the synchronizer inputs
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Input
+     - Rate
+     - Basis
+   * - ``req``, ``ack``
+     - 66.7 MHz
+     - one rise and one fall per handshake of six ``ring_clk`` cycles
+   * - crossing reset and its answer
+     - 100 MHz
+     - one loop per core reset, at least four ``ring_clk`` cycles
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 50 MHz
+     - releases or assertions, the input low for at least 20 ns
+   * - ``core_rst_n`` and ``LOCK`` together
+     - 55.1 MHz
+     - the core reset synchronizer takes both
+   * - ``LOCK``
+     - 10.1 MHz
+     - changes at most twice per lock time of 20 ``REFCLK`` cycles
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
