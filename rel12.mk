@@ -11,6 +11,10 @@ REL12_SIGNOFF_ARGS :=
 
 .PHONY: signoff-rel12 own-checks-rel12 handoff-rel12 check-abstract-rel12
 
+# The layout is taken as it stands: the routed database of release 1.1 is held as old, or the
+# flow's rules would build it again from the stages of release 1.0.
+REL12_ROUTED = $(abspath $(ECO11_DIR))/orfs/results/asap7/hpf/eco_metal/5_route.odb
+
 # the layout of release 1.1, with the checks, views and models of release 1.2 in their own folders
 REL12_LAYOUT = $(call layout_at,$(ECO11_DIR),eco_metal,$(REL12_SIGNOFF_DIR)) \
                CHECKS_DIR=$(REL12_DIR)/checks VIEWS_DIR=$(REL12_DIR)/views MODEL_DIR=$(REL12_DIR)/models \
@@ -40,7 +44,7 @@ own-checks-rel12:
 .PHONY: own-checks-rel12-rejects
 own-checks-rel12-rejects:
 	status=0; \
-	$(MAKE) --no-print-directory check-model-rejects $(REL12_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory -o $(REL12_ROUTED) check-model-rejects $(REL12_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory mtbf-rejects $(REL12_MTBF) || status=1; \
 	exit $$status
 
@@ -54,7 +58,6 @@ $(REL12_VIEWS)/hpf.def: $(ECO11_SUMMARY)
 	cp $(ECO11_DIR)/final/hpf.def $@
 
 # The views are written before the checks start, so that the checks may run side by side.
-REL12_ROUTED = $(abspath $(ECO11_DIR))/orfs/results/asap7/hpf/eco_metal/5_route.odb
 
 handoff-rel12: $(REL12_VIEWS)/hpf.def
 	$(MAKE) --no-print-directory -o $(REL12_ROUTED) views $(REL12_LAYOUT)

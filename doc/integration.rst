@@ -510,16 +510,15 @@ place of those of release 1.0.
 
 ``make eco11-layout`` carries the RTL of release 1.1 onto the spare cells of
 the release 1.0 layout in the same build folder, and writes the changed layout
-into ``build/eco_1_1/final``. ``make signoff`` signs off both releases.
+into ``build/eco_1_1/final``. ``make signoff`` signs off every release.
 Release 1.1 has its own sign-off configuration (``signoff/hpf_1_1.toml``),
 which freezes the cells, their places, the pins, the outline and V7 to M9
 against the released DEF, and its own rows in the run table. The first whole
 run of it is made with ``ECO11_SIGNOFF_ARGS=--record`` so that those rows are
-written. ``make handoff`` writes the views of release 1.0 into ``build/views``
-and then those of release 1.1 into ``build/eco_1_1/views``. They are made by
-the same rules from the changed layout and the sign-off run of release 1.1
-(``build/signoff/hpf_1_1``), which must hold a drop analysis, and are checked
-alike. The abstract is made again and must equal that of release 1.0.
+written. ``make handoff-eco11`` writes the views of release 1.1 into
+``build/eco_1_1/views`` with the current scripts, from the changed layout and
+the sign-off run of release 1.1 (``build/signoff/hpf_1_1``), which must hold a
+drop analysis. The abstract is made again and must equal that of release 1.0.
 
 The change takes the spare flops of seven groups around the crossing, in the
 east of the south macro row and the middle band. The groups still stand as
@@ -527,3 +526,49 @@ placed and meet :doc:`spec`, *Spare cells*, but a later metal-only fix that
 needs a register there finds its nearest free spare flop up to 44.3 um from a
 logic cell, against 19.3 um in release 1.0. The floorplan check prints this
 reach on the layout of release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the block's constraints and views, not its layout. It times
+the scan ports in shift against ``test_clk`` on the falling edge (see `Test`_),
+writes timing models that are exact or pessimistic at the board's driver and
+load (see `Timing models`_), and states the failure rate of every synchronizer
+(see `Synchronizer failure rates`_). The layout is that of release 1.1, signed
+off under the shift constraints of release 1.2
+(``constraints/hpf_shift_1_2.sdc``) with its own configuration
+(``signoff/hpf_1_2.toml``). That configuration freezes the cells, their places,
+the pins, their order, the outline and V7 to M9 against release 1.0, as the
+configuration of release 1.1 does, and requires exactly the 44 nets that
+release 1.1 routed again. The frozen check refuses a start equal to the final
+layout, so the layout of release 1.1 cannot be its start.
+
+.. list-table:: Views of release 1.2
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Release 1.2
+   * - Liberty models at SS, TT and FF
+     - delivered again. Every arc is exact or pessimistic at the board's point,
+       and the scan ports carry setup, hold and early and late clock-to-output
+       arcs against ``test_clk``, with the tree's insertion.
+   * - SDC for each mode and corner
+     - delivered again. The shift files time the scan ports against the
+       falling edge of ``test_clk`` in place of the 1 ns bounds.
+   * - analog-supply IR report
+     - delivered again, from the sign-off run of release 1.2, with the figures
+       of release 1.1
+   * - GDS, netlist, DEF and SPEF
+     - unchanged, those of release 1.1
+   * - LEF abstract
+     - unchanged, equal to that of release 1.0
+   * - PLL abstract and models
+     - unchanged
+
+The chip replaces the models and constraints of release 1.1, builds its scan
+boundaries as `Test`_ states, and drops its own 1 ns bounds on ``scan_in`` and
+``scan_out``. ``make signoff`` signs off release 1.2 after releases 1.0 and
+1.1, with the own checks and ``make mtbf`` on its layout, and ``make handoff``
+writes the views of release 1.2 into ``build/rel_1_2/views`` and checks them.
+
