@@ -641,3 +641,90 @@ from the second review.
      - The integration notes have a section for release 1.1 and state the
        rule as that of release 1.0 only.
      - read again against the specification, consistent.
+
+Findings on the hand-off of release 1.1
+---------------------------------------
+
+The hand-off of release 1.1 was read again as the chip's integration reads it.
+Three points could not be accepted as they stood, and release 1.2 mends each at
+its cause without changing the layout. ``release-1.2-record`` is the first
+whole sign-off of release 1.2 on the main build, ``handoff-1.2`` its views and
+their checks, and ``release-1.2`` the sign-off of every release from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - In scan shift ``scan_in`` and ``scan_out`` were bounded only by 1 ns
+       with clock latency ignored, and the chip was asked to bound them the
+       same way. No hold was timed at the first flop of a chain or at the
+       chip's element that takes ``scan_out``, where chip-level scan usually
+       fails.
+     - high
+     - The specification states the scan interface: the chip launches
+       ``scan_in`` and takes ``scan_out`` on the falling edge of ``test_clk``,
+       with 2.0 ns windows either side of it. The shift constraints of release
+       1.2 give both ports input and output delays against ``test_clk``,
+       maximum and minimum, counted from the mean clock arrival.
+     - ``release-1.2-record``: constraints check 24 of 24, slack in shift at
+       SS, TT and FF; worst scan port hold 2,965.2 ps at SS (run record *Scan
+       ports timed against test_clk*).
+   * - R4-2
+     - The reset inputs keep their 1 ns bounds without a hold or removal
+       check, and nothing said why that is safe.
+     - low
+     - The specification shows that each reset only clears the first two flops
+       of its synchronizer, so the release can fall anywhere in the cycle and
+       moves by one edge at most. The integration notes tell the chip to time
+       no hold or removal window on them.
+     - read again against *Reset synchronizer* and *Assertion and release*,
+       consistent.
+   * - R4-3
+     - The timing models lumped each input net at its pin and measured the arcs
+       from an ideal edge there. With the board's driver a chip read hold up to
+       12.4 ps optimistic at SS on the ``rbus_in`` nets, and the model check's
+       tolerance (3 ps and 0.6 ps per fF) passed it.
+     - high
+     - Each table is moved onto the routed timing at the board's driver and
+       load, and the scan ports carry setup, hold and early and late
+       clock-to-output arcs with the tree's insertion. The check fails an arc
+       more than 1 ps optimistic or 2 ps pessimistic, and fails on a hold arc
+       made 2 ps optimistic.
+     - ``handoff-1.2``: both modes at SS, TT and FF within +0.01 ps and -0.05 ps;
+       ``make own-checks-rel12-rejects`` (run record *Block timing models of
+       release 1.2*).
+   * - R4-4
+     - No synchronizer had a failure rate, and the two of release 1.1 are spare
+       scan flops with their stages in different groups.
+     - medium
+     - Settling times measured on the final layout at SS, τ and T\ :sub:`w` of
+       each first-stage cell simulated with the kit's transistor netlists, and
+       the block's rate held to 0.01 FIT by ``make mtbf``.
+     - ``mtbf-1.2``: 4.1e-6 FIT for the block, led by the release of the core
+       reset; the two spare-flop synchronizers at 9.5e-14 FIT and below
+       (run record *Synchronizer failure rates of release 1.1*).
+   * - R4-5
+     - A constraints and views release still needs its own sign-off of the
+       layout, and the frozen check refuses a start equal to the final layout.
+     - low
+     - Release 1.2 signs off the layout of release 1.1 under its own shift
+       constraints, frozen against release 1.0 as release 1.1 is, with exactly
+       the 44 nets that release 1.1 routed again.
+     - ``release-1.2-record`` and ``release-1.2``: SIGNOFF PASS, frozen 8 of 8,
+       goals 12 of 12.
+   * - R4-6
+     - The models are exact at the board's driver and load only. With another
+       driver on the long ``rbus_in`` nets they read hold up to 3.9 ps
+       optimistic (BUFx2) or setup up to 4.7 ps optimistic (BUFx12) at SS.
+     - low
+     - The integration notes state the limit and ask a chip that drives these
+       ports otherwise to time their nets flat with ``hpf.spef``.
+     - the run record *Block timing models of release 1.2*, three drivers at
+       SS by hand; not part of the check.

@@ -33,3 +33,12 @@ release-1.1-record,2026-12-26,5321637,make signoff with release 1.1 in record mo
 release-1.1-bars,2026-12-26,0b6190d,sign-off of release 1.1 with --release on the main build (SIGNOFF PASS),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_1.rst
 release-1.1,2026-12-26,0b6190d,make signoff from a clean checkout (SIGNOFF PASS for 1.0 and 1.1),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_1.rst
 ci-1.1,2026-12-26,0b6190d,.ci/run in a clean clone with an empty environment (passed in 26 minutes under load),,,,,,,,runs/release_1_1.rst
+scan_ports_1_2_timing,2026-12-26,1007589,sign-off --only timing of release 1.2 with scan budgets at the pin (sdc FAIL: no port entry gives the scan ports a budget),125.0,0.0,2.55,,,48860,40242,runs/scan_ports_1_2.rst
+scan_ports_1_2_pin,2026-12-26,4f5bcf4,"sign-off --only sdc,constrained,exceptions with scan budgets at the pin (PASS); the whole run then failed lock (against moves the locked budgets)",,,,,,,,runs/scan_ports_1_2.rst
+scan_ports_1_2_mean,2026-12-26,30300c8,"sign-off --only sdc,constrained,exceptions,slack with scan budgets from the mean test_clk arrival (PASS)",125.0,0.0,2.55,,,48860,40242,runs/scan_ports_1_2.rst
+models_1_2,2026-12-26,380c45c,timing models of release 1.2 against the flat timing (within +0.01 and -0.05 ps; old writer +12.4 ps optimistic),,,,,,,,runs/block_models_1_2.rst
+mtbf_1_1,2026-12-26,c41e468,synchronizer failure rates on the layout of release 1.1 at SS (4.1e-6 FIT against 0.01 FIT),,,,,,,,runs/synchronizer_mtbf.rst
+release-1.2-record,2026-12-26,b752d6b,make signoff-rel12 in record mode on the main build (SIGNOFF PASS; own checks pass),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_2.rst
+handoff-1.2,2026-12-26,bb8616f,make handoff: views of release 1.2 and their checks (all pass; abstract equal to release 1.0),,,,,,,,runs/release_1_2.rst
+mtbf-1.2,2026-12-26,80a7ad9,make mtbf on the extraction of the release 1.2 sign-off (4.1e-6 FIT),,,,,,,,runs/release_1_2.rst
+rejects-1.2,2026-12-26,e4d94ad,make own-checks-rel12-rejects (model and failure-rate checks reject every bad input),,,,,,,,runs/release_1_2.rst

@@ -1,0 +1,107 @@
+Release 1.2
+===========
+
+Release 1.2 is a constraints and views release on the layout of release 1.1.
+It times the scan ports in shift against the falling edge of ``test_clk`` (run
+record *Scan ports timed against test_clk*), writes timing models that are never
+optimistic at the board's driver and load (run record *Block timing models of
+release 1.2*), and gives every synchronizer a failure rate (run record
+*Synchronizer failure rates of release 1.1*). This record holds the sign-off of
+the release and its views.
+
+Sign-off on the main build
+--------------------------
+
+The first whole sign-off of ``signoff/hpf_1_2.toml`` stopped at the lock check,
+because the configuration then counted the scan port budgets at the pin
+(``against = "pin"``), which moves the locked budgets. With the budgets counted
+from the mean clock arrival, as every other port budget is, the whole run
+(``make signoff-rel12 REL12_SIGNOFF_ARGS=--record``, commit b752d6b, run
+``release-1.2-record``, 8 threads) passed and wrote the figures of release 1.2
+into the run table:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 186 s
+   PASS  slack        39 of 39 items passed, 245 s
+   PASS  sdc          24 of 24 items passed, 842 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 108 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hpf_1_2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on the layout under the configuration of release 1.2:
+scan shift through all eight chains, the four-state simulation from the four
+power-up patterns of release 1.1, the SLVT share (1.9%), the clock check in
+both modes (insertion 282.5 ps and skew 26.9 ps at SS), the analog supply
+(VDDA 0.073%, VSSA 0.855%) and the floorplan and routing check. The failure
+rates were added to the own checks of release 1.2 after this run, and
+``make mtbf`` on the extraction of this sign-off run gave the figures of
+release 1.1 to the last digit (4.1e-6 FIT for the block, run ``mtbf-1.2``).
+
+The frozen check refuses a start equal to the final layout (``error run:
+frozen.start is the final layout itself``, seen with the layout of release 1.1
+as start). The configuration of release 1.2 therefore freezes its layout
+against release 1.0, as that of release 1.1 does, and holds the number of
+rerouted nets to exactly the 44 of release 1.1.
+
+.. list-table:: Release 1.2 against release 1.1, same layout (ps unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, func SS and shift SS
+     - +125.0, +176.6
+     - +125.0, +176.6
+   * - hold, func FF and shift FF
+     - +2.55, +6.3
+     - +2.55, +6.3
+   * - exceptions in the constraints (sign-off figure)
+     - 24, 2,327 endpoints
+     - 22, 2,311 endpoints (the 1 ns bounds on the scan ports in shift are gone)
+   * - scan port hold in shift
+     - not timed
+     - +2,965.2 at SS, +2,975.7 at FF
+   * - worst model optimism against the flat timing
+     - +12.4 (hold, ``rbus_in``, SS)
+     - +0.01
+   * - block synchronizer failure rate at SS
+     - not computed
+     - 4.1e-6 FIT
+
+Views
+-----
+
+``make -j3 handoff THREADS=4`` (commit bb8616f, run ``handoff-1.2``, 19
+minutes) wrote the views of release 1.2 into ``build/rel_1_2/views`` and passed
+every check: the views check (2,586 arc sets, 1,294 of 1,310 ports timed), the
+model check in both modes at SS, TT and FF, the hand-off constraints check, and
+the abstract's equality with that of release 1.0.
+
+.. code-block:: text
+
+   model build/rel_1_2/views/hpf_ss.lib against the flat func timing at SS: 1276 ports compared, 15 untimed in both
+     input hold    most optimistic  +0.01 ps at rbus_in_data[448] (hold fall), most pessimistic  -0.05 ps at promo_ready (hold rise)
+   PASS model at most 1 ps optimistic and 2 ps pessimistic against the flat timing
+         mode  corner setup final  hand-off hold final  hand-off ports sign-off setup    hold
+   PASS  func  FF        283.3985  283.3985     2.9731    2.9731  1310          284.0     2.6
+   PASS  shift FF        594.4689  594.4689     7.6287    7.6287  1310          599.2     6.3
+   handoff sdc: PASS
+   abstract of release 1.2 equals that of release 1.0
+
+``make own-checks-rel12-rejects`` (commit e4d94ad) passed the real model and
+rejected a hold arc made 2 ps optimistic, a setup arc 5 ps pessimistic and the
+other bad models, and the failure-rate check rejected a short settling time, a
+doubled τ, a poor fit and a missing settling time.
+
+A first call of those rejects, before the routed database was held as old,
+started the flow's rules for release 1.0 inside the folder of release 1.1 and
+removed its work folder of the stock flow (``build/eco_1_1/orfs``) before it
+was stopped. The final files of release 1.1 and every result above were
+untouched. The rejects now hold the database as old, as the hand-off does. A
+hand-off of release 1.1 on the main build would need that folder again, and a
+clean build makes it.
+
+Not run for this release: the rejects of releases 1.0 and 1.1, whose checks are
+unchanged, and the views of releases 1.0 and 1.1 with the current scripts.
