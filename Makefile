@@ -45,14 +45,14 @@ runs/hpf_routed.png: $(PICTURE_SOURCE) scripts/layout_picture.py
 
 picture: doc/hpf_layout.png runs/hpf_routed.png
 
-# function of release 1.0, then of release 1.1 on its patched copy, the locked limits of release 1.2,
+# function of release 1.0, then of release 1.1 on its patched copy, the lock and design of release 1.2,
 # whose function is that of release 1.1, and the crossing's proofs
 test: eco-sources
 	status=0; \
 	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test || status=$$?; \
 	signoff run signoff/hpf_1_1.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/hpf_1_1.test || status=$$?; \
-	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --only lock --out $(BUILD_DIR)/signoff/hpf_1_2.test || status=$$?; \
+	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --only lock,design --out $(BUILD_DIR)/signoff/hpf_1_2.test || status=$$?; \
 	$(MAKE) --no-print-directory formal-crossing || status=1; \
 	exit $$status
 

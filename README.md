@@ -168,7 +168,7 @@ which views each release delivers again.
 
 The test command is `make test`: the sign-off command's lock, design, bench,
 coverage and mutant checks of release 1.0 and then of release 1.1 on its patched
-copy, the lock check of release 1.2, and the proofs of the crossing of release
+copy, the lock and design checks of release 1.2, and the proofs of the crossing of release
 1.1 (`make formal-crossing`). `make signoff` rebuilds every result from the
 committed files into `build/` (synthesis, floorplan, scan insertion, spare
 cells, placement, clock trees, routing, the post-route repair and the GDS merge,
