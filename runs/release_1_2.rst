@@ -70,6 +70,19 @@ rerouted nets to exactly the 44 of release 1.1.
      - not computed
      - 4.1e-6 FIT
 
+The release bars (``signoff run signoff/hpf_1_2.toml --release`` on the main
+build, commit 1ae2b21, whose configuration and constraints the release commit
+keeps, run ``release-1.2-bars``) passed in 19 minutes, with a clean checkout's
+flow and the CI rehearsal running beside it:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 202 s
+   PASS  sdc          24 of 24 items passed, 1073 s
+   PASS  faults       1 of 1 items passed, 63 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hpf_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
 Views
 -----
 
@@ -103,5 +116,81 @@ untouched. The rejects now hold the database as old, as the hand-off does. A
 hand-off of release 1.1 on the main build would need that folder again, and a
 clean build makes it.
 
-Not run for this release: the rejects of releases 1.0 and 1.1, whose checks are
-unchanged, and the views of releases 1.0 and 1.1 with the current scripts.
+Clean checkout
+--------------
+
+The release commit b830a25 was cloned into a fresh folder and built as a new
+user would, with an empty home folder (run ``release-1.2``): ``make signoff``
+(65 minutes), then ``make -j3 handoff THREADS=4`` (22 minutes) and
+``make own-checks-rel12-rejects`` (1 minute). Releases 1.0 and 1.1 were
+rebuilt with the DEFs of their releases (SHA-256 ``eaa6d12aa2dfa8d4...`` and
+``1ecc80dd249a09e5...``), and every sign-off passed. The lock check is not
+applicable there, because the clone has no locked folder beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS hpf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hpf_1_1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS hpf_1_2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   mtbf: block total 4.1e-06 FIT against 0.01 FIT
+   mtbf: PASS
+   handoff sdc: PASS
+   abstract of release 1.2 equals that of release 1.0
+   model check passed the model as written and rejected every bad input, as it must
+
+Every own check passed on each layout: scan shift, the four-state simulation
+(from X for release 1.0, from the four power-up patterns for releases 1.1 and
+1.2), the SLVT share, the clock check, the analog supply and the floorplan and
+routing check, and for release 1.2 the failure rates. The views check, the
+model check in both modes at SS, TT and FF (worst +0.01 ps and -0.05 ps) and the
+hand-off constraints check passed on the views of release 1.2.
+
+.. list-table:: Figures of the clean checkout (ps unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - setup, func SS and shift SS
+     - +125.0, +177.0
+     - +125.0, +176.6
+     - +125.0, +176.6
+   * - hold, func FF and shift FF
+     - +2.5, +6.3
+     - +2.55, +6.3
+     - +2.55, +6.3
+   * - drop, VSS
+     - 2.04%
+     - 2.04%
+     - 2.04%
+   * - power in the workload
+     - 85.6 mW
+     - 85.6 mW
+     - 85.6 mW
+   * - block synchronizer failure rate
+     -
+     -
+     - 4.1e-6 FIT
+
+CI
+--
+
+The first rehearsal of ``.ci/run`` in a clean clone with an empty environment
+(commit 1ae2b21, run ``ci-1.2-first``) failed in ``make test``. Its new run of
+the configuration of release 1.2 asked only for the lock check, which is not
+applicable where the locked folder is absent, and a run that judges nothing
+fails:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hpf_1_2 (not signed off): 0 passed, and a run that judges nothing fails; not applicable: lock
+
+``make test`` now runs the design check of release 1.2 beside the lock check
+(commit b830a25). The rehearsal of that commit passed in 20 minutes 35 seconds
+(run ``ci-1.2``), ``ci: all steps passed``.
+
+Not run for this release: the rejects of releases 1.0 and 1.1
+(``own-checks-rejects`` and ``own-checks-eco11-rejects``), and the views of
+releases 1.0 and 1.1 with the current scripts (``make handoff-1.0`` and
+``make handoff-eco11``), whose model check now holds the bounds of release 1.2.

@@ -42,3 +42,7 @@ release-1.2-record,2026-12-26,b752d6b,make signoff-rel12 in record mode on the m
 handoff-1.2,2026-12-26,bb8616f,make handoff: views of release 1.2 and their checks (all pass; abstract equal to release 1.0),,,,,,,,runs/release_1_2.rst
 mtbf-1.2,2026-12-26,80a7ad9,make mtbf on the extraction of the release 1.2 sign-off (4.1e-6 FIT),,,,,,,,runs/release_1_2.rst
 rejects-1.2,2026-12-26,e4d94ad,make own-checks-rel12-rejects (model and failure-rate checks reject every bad input),,,,,,,,runs/release_1_2.rst
+release-1.2-bars,2026-12-26,1ae2b21,sign-off of release 1.2 with --release on the main build (SIGNOFF PASS; record 18 of 18; faults 1 of 1),125.0,0.0,2.55,0,0,48860,40242,runs/release_1_2.rst
+ci-1.2-first,2026-12-26,1ae2b21,".ci/run in a clean clone failed: the new lock-only run of release 1.2 in make test judged nothing without the locked folder (fixed in b830a25)",,,,,,,,runs/release_1_2.rst
+ci-1.2,2026-12-26,b830a25,.ci/run in a clean clone with an empty environment (passed in 21 minutes),,,,,,,,runs/release_1_2.rst
+release-1.2,2026-12-26,b830a25,"make signoff, make handoff and the rejects of release 1.2 from a clean checkout (SIGNOFF PASS for 1.0, 1.1 and 1.2; every own check and view check passes)",125.0,0.0,2.55,0,0,48860,40242,runs/release_1_2.rst

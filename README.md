@@ -40,12 +40,16 @@ stage's resolution, simulated with the kit's transistor netlists at SS
 (`constraints/hpf_shift_1_2.sdc`, `signoff/hpf_1_2.toml`) and frozen against
 release 1.0 as release 1.1 is.
 
-The first whole sign-off of release 1.2 gave SIGNOFF PASS in both modes at SS,
-TT and FF, and every own check passed on its layout, the failure rates
-included (run `release-1.2-record`, `runs/release_1_2.rst`). `make handoff`
-wrote its views and passed the views, model and hand-off constraints checks,
-and its abstract equals release 1.0's (run `handoff-1.2`). The scan port slacks
-come from a timing session on the final layout with the flow's extraction
+Release 1.2 is commit b830a25. A clean checkout of it, built by `make signoff`
+with an empty home folder, rebuilt releases 1.0 and 1.1 with the same DEFs as
+before, gave SIGNOFF PASS for all three releases in both modes at SS, TT and
+FF, and every own check passed on every layout, the failure rates of release
+1.2 included (run `release-1.2`, 65 minutes, `runs/release_1_2.rst`).
+`make handoff` in the same checkout wrote the views of release 1.2 and passed
+the views, model and hand-off constraints checks, and its abstract equals
+release 1.0's. The sign-off command's release bars passed on the configuration
+of release 1.2 (run `release-1.2-bars`). The scan port slacks come from a
+timing session on the final layout with the flow's extraction
 (`runs/scan_ports_1_2.rst`), and the failure rates from `make mtbf` on the
 extraction of the sign-off run (`runs/synchronizer_mtbf.rst`).
 
@@ -56,8 +60,8 @@ extraction of the sign-off run (`runs/synchronizer_mtbf.rst`).
 | Layout | that of release 1.1 | no cell added, removed, resized or moved against release 1.0; base layers and V7 to M9 kept; the same 44 nets routed again (sign-off frozen check) |
 | `scan_in` budget in shift, against the falling edge of `test_clk` | -2.0 to 2.0 ns | setup +2,734.4 ps, hold +2,965.2 ps at SS; +2,846.0 and +2,975.7 ps at FF |
 | `scan_out` budget in shift, against the falling edge of `test_clk` | -2.0 to 2.0 ns | late +2,678.0 ps, early +3,131.1 ps at SS; +2,797.9 and +3,061.6 ps at FF |
-| Timing models against the flat block, board's driver and load | at most 1 ps optimistic, 2 ps pessimistic | +0.01 ps and -0.05 ps at worst, both modes at SS, TT and FF (run `handoff-1.2`) |
-| Hand-off constraints against the final timing | 1 ps | equal in both modes at SS, TT and FF (run `handoff-1.2`) |
+| Timing models against the flat block, board's driver and load | at most 1 ps optimistic, 2 ps pessimistic | +0.01 ps and -0.05 ps at worst, both modes at SS, TT and FF (`make handoff`) |
+| Hand-off constraints against the final timing | 1 ps | equal in both modes at SS, TT and FF (`make handoff`) |
 | Synchronizer failure rate of the block at SS | 0.01 FIT | 4.1e-6 FIT, MTBF 2.8e10 years (core reset release 4.1e-6 FIT, the two synchronizers of release 1.1 9.5e-14 FIT and below) |
 | Size, clock, drop, power, DRC and LVS | as release 1.1 | as release 1.1 (37,605 synthesized, 48,860 placed cells; insertion 282.5 ps, skew 26.9 ps at SS; 1.59% VDD, 2.04% VSS; 85.6 mW; clean) |
 
