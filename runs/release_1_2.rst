@@ -190,7 +190,12 @@ fails:
 (commit b830a25). The rehearsal of that commit passed in 20 minutes 35 seconds
 (run ``ci-1.2``), ``ci: all steps passed``.
 
-Not run for this release: the rejects of releases 1.0 and 1.1
-(``own-checks-rejects`` and ``own-checks-eco11-rejects``), and the views of
-releases 1.0 and 1.1 with the current scripts (``make handoff-1.0`` and
-``make handoff-eco11``), whose model check now holds the bounds of release 1.2.
+In the same clean checkout, ``make -j3 handoff-1.0 THREADS=4`` wrote the views
+of release 1.0 with the current scripts and passed the views check, the model
+check within the bounds of release 1.2 in both modes at SS, TT and FF, and the
+hand-off constraints check (20 minutes). ``make own-checks-rejects
+own-checks-eco11-rejects`` then saw every own check of releases 1.0 and 1.1
+fail on its bad input, as it must (12 minutes, run ``rejects-1.2-old``).
+
+Not run for this release: the views of release 1.1 with the current scripts
+(``make handoff-eco11``).

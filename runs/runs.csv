@@ -46,3 +46,4 @@ release-1.2-bars,2026-12-26,1ae2b21,sign-off of release 1.2 with --release on th
 ci-1.2-first,2026-12-26,1ae2b21,".ci/run in a clean clone failed: the new lock-only run of release 1.2 in make test judged nothing without the locked folder (fixed in b830a25)",,,,,,,,runs/release_1_2.rst
 ci-1.2,2026-12-26,b830a25,.ci/run in a clean clone with an empty environment (passed in 21 minutes),,,,,,,,runs/release_1_2.rst
 release-1.2,2026-12-26,b830a25,"make signoff, make handoff and the rejects of release 1.2 from a clean checkout (SIGNOFF PASS for 1.0, 1.1 and 1.2; every own check and view check passes)",125.0,0.0,2.55,0,0,48860,40242,runs/release_1_2.rst
+rejects-1.2-old,2026-12-26,b830a25,"make handoff-1.0, own-checks-rejects and own-checks-eco11-rejects in the clean checkout of release 1.2 (all pass, every bad input rejected)",,,,,,,,runs/release_1_2.rst
