@@ -112,6 +112,10 @@ max = 2.0
 figure = "bench_promotion_latency"
 max = 20
 
+[[goal]]
+figure = "die_area_um2"
+min = 47656
+max = 47667
 
 [[goal]]
 figure = "die_aspect"

@@ -138,12 +138,6 @@ from = ["u_crossing_core.snapshot_q"]
 to = ["u_crossing_ring.stats_q"]
 reason = "the statistics snapshot is held until the next handshake, and the ring loads it through a clock gate enabled by the synchronized acknowledge"
 
-# outline of the RTL freeze: die 184.842 x 257.850 um (47,661.5 um2), within 5 um2
-[[goal]]
-figure = "die_area_um2"
-min = 47656
-max = 47667
-
 # faults
 [[fault]]
 patch = "tests/faults/crossing_release_1_0_ct8.patch"
