@@ -1,11 +1,17 @@
 # core clock
+# The period is set per level: a speed grade sets core_period (ps) before it reads these constraints.
+if {![info exists core_period]} {
+  set core_period 1000
+}
+
 # core_clk is created on the pll output pin, because the pll is a black box with no arc from its reference.
-create_clock -name core_clk -period 1000 [get_pins u_pll/CLKOUT]
+create_clock -name core_clk -period $core_period [get_pins u_pll/CLKOUT]
 # the port is a forwarded copy of the pll output for the dram controller
 create_generated_clock -name core_clk_out -source [get_pins u_pll/CLKOUT] -master_clock core_clk -divide_by 1 [get_ports core_clk_out]
 
 # pll reference
-create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+# The pll multiplies its reference by ten.
+create_clock -name ref_clk -period [expr {10 * $core_period}] [get_ports ref_clk]
 
 # margins
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -30,6 +36,6 @@ set_load 5 [all_outputs]
 # pll lock
 # LOCK is asynchronous to every clock and only enters the reset and lock synchronizers, so one core period bounds it.
 # The pll view launches it from REFCLK to give it a drive, so the bound starts at ref_clk and passes the pin.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -through [get_pins u_pll/LOCK]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ref_clk] -through [get_pins u_pll/LOCK]
 # no hold or removal check applies to a signal that is synchronized
 set_false_path -hold -from [get_clocks ref_clk] -through [get_pins u_pll/LOCK]

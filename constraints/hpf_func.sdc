@@ -33,15 +33,15 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
 # scan ports
 # scan_en = 0 leaves scan_in unused in this mode, so one core period only keeps its paths bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
 # scan_out carries the last flop of each chain, which nothing reads in this mode, so one core period bounds it
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
 
 # crossings between core_clk and ring_clk
 # Configuration and statistics cross by a four-phase handshake through two-flop synchronizers, so a bit only has to land within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the same handshake in the other direction
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so hold between them means nothing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the same in the other direction
@@ -49,14 +49,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
 # core_rst_n only enters the core reset synchronizer, which asserts at once and releases on core_clk, so one core period bounds it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # no hold or removal check applies to an input that is synchronized
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n only enters the ring reset synchronizer, bounded as core_rst_n
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # no hold or removal check applies to an input that is synchronized
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # pll enable
 # EN is an asynchronous control of the pll, driven from the ring register, so one core period bounds it.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_pll/EN]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_pll/EN]

@@ -17,12 +17,12 @@ set_case_analysis 1 [get_ports ring_rst_n]
 
 # scan ports
 # scan_in has no budget of its own, so one core period bounds its path to the first flop of each chain
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
 # scan_out has no budget of its own, so one core period bounds its path from the last flop of each chain
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
 
 # functional ports
 # the functional inputs hold still while the chains shift, so one core period only keeps their paths bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {snoop_valid snoop_addr[*] snoop_opcode[*] promo_ready rbus_in_* ring_in_* ring_node_id[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {snoop_valid snoop_addr[*] snoop_opcode[*] promo_ready rbus_in_* ring_in_* ring_node_id[*]}]
 # the functional outputs are not sampled while the chains shift, so one core period only keeps their paths bounded
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {snoop_ready promo_valid promo_page[*] promo_count[*] rbus_out_* ring_out_*}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {snoop_ready promo_valid promo_page[*] promo_count[*] rbus_out_* ring_out_*}]

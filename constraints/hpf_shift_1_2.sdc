@@ -29,6 +29,6 @@ set_output_delay {*}$test_arrival -clock_fall -min -2000 [get_ports scan_out[*]]
 
 # functional ports
 # the functional inputs hold still while the chains shift, so one core period only keeps their paths bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {snoop_valid snoop_addr[*] snoop_opcode[*] promo_ready rbus_in_* ring_in_* ring_node_id[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {snoop_valid snoop_addr[*] snoop_opcode[*] promo_ready rbus_in_* ring_in_* ring_node_id[*]}]
 # the functional outputs are not sampled while the chains shift, so one core period only keeps their paths bounded
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {snoop_ready promo_valid promo_page[*] promo_count[*] rbus_out_* ring_out_*}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {snoop_ready promo_valid promo_page[*] promo_count[*] rbus_out_* ring_out_*}]
