@@ -34,6 +34,8 @@ extract ${tag}_before
 set ::clock_tree_built 1
 if {$mode eq "shift" && [info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
   read_sdc $::env(ECO_SHIFT_SDC)
+} elseif {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  read_sdc $::env(FUNC_SDC)
 } else {
   read_sdc constraints/hpf_$mode.sdc
 }

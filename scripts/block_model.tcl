@@ -26,6 +26,9 @@ proc set_load {args} {
   sdc_set_load {*}$args
 }
 set sdc constraints/hpf_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
 if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
   set sdc $::env(SHIFT_SDC)
 }

@@ -3,6 +3,9 @@ source scripts/block_timing.tcl
 
 # constraints of the mode, as at sign-off
 set sdc constraints/hpf_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
 if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
   set sdc $::env(SHIFT_SDC)
 }

@@ -12,7 +12,11 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty views/ctrl_pll_[string tolower $corner].lib
+set pll_views views/ctrl_pll
+if {[info exists ::env(PLL_VIEWS)] && $::env(PLL_VIEWS) ne ""} {
+  set pll_views $::env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_[string tolower $corner].lib
 
 # layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef

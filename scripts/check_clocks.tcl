@@ -16,7 +16,11 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty views/ctrl_pll_[string tolower $corner].lib
+set pll_views views/ctrl_pll
+if {[info exists ::env(PLL_VIEWS)] && $::env(PLL_VIEWS) ne ""} {
+  set pll_views $::env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_[string tolower $corner].lib
 
 # layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -48,6 +52,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # constraints
 # SHIFT_SDC names the shift constraints of a later release
 set sdc constraints/hpf_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
 if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
   set sdc $::env(SHIFT_SDC)
 }

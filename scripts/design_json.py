@@ -17,6 +17,9 @@ parser.add_argument("--source", default=".")
 parser.add_argument("--out", default="design.json")
 parser.add_argument("--banks", type=int)
 parser.add_argument("--flow-config", default="flow/config.mk")
+parser.add_argument("--sdc", default="constraints/hpf_func.sdc")
+parser.add_argument("--reference-period-ns", type=float, default=10,
+                    help="ref_clk period; the bench clocks the core at a tenth of it")
 arguments = parser.parse_args()
 source = pathlib.Path(os.path.normpath(root / arguments.source))
 prefix = source.relative_to(root)
@@ -41,13 +44,16 @@ def name(path):
 
 packages = [name(source / "rtl" / "hpf_pkg.sv"), name(source / "rtl" / "hpf_hash_pkg.sv")]
 rtl = packages + sorted(name(p) for p in (source / "rtl").glob("*.sv") if name(p) not in packages)
+reference = arguments.reference_period_ns
+if reference == int(reference):
+    reference = int(reference)
 runs = [line.split("#")[0].strip() for line in (source / "tb" / "runs.txt").read_text().splitlines()]
 design = {
     "top": "hpf",
     "files": rtl,
     "inc": [],
     "clocks": [
-        {"port": "ref_clk", "period_ns": 10, "target_ns": 10},
+        {"port": "ref_clk", "period_ns": reference, "target_ns": reference},
         {"port": "ring_clk", "period_ns": 5, "target_ns": 5},
         {"port": "test_clk", "period_ns": None, "target_ns": 10},
     ],
@@ -67,7 +73,7 @@ design = {
     "model": name(source / "tb" / "hpf_model_pkg.sv"),
     "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46", "ctrl_pll"],
     "platform": "asap7",
-    "flow": {"config": arguments.flow_config, "sdc": ["constraints/hpf_func.sdc"]},
+    "flow": {"config": arguments.flow_config, "sdc": [arguments.sdc]},
     "goal": {"figure": "bench_cycles_per_page", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }

@@ -13,7 +13,11 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty views/ctrl_pll_[string tolower $corner].lib
+set pll_views views/ctrl_pll
+if {[info exists ::env(PLL_VIEWS)] && $::env(PLL_VIEWS) ne ""} {
+  set pll_views $::env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_[string tolower $corner].lib
 
 # design
 # The final timing reads the routed layout, the hand-off the netlist alone.
@@ -43,6 +47,9 @@ sta::set_path_divider /
 # between two markers, so that its messages can be told from the libraries'.
 # SHIFT_SDC names the shift constraints of a later release
 set sdc constraints/hpf_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
 if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
   set sdc $::env(SHIFT_SDC)
 }

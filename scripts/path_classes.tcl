@@ -13,7 +13,11 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
   read_lef $platform/lef/$macro.lef
 }
-read_liberty views/ctrl_pll_[string tolower $corner].lib
+set pll_views views/ctrl_pll
+if {[info exists ::env(PLL_VIEWS)] && $::env(PLL_VIEWS) ne ""} {
+  set pll_views $::env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_[string tolower $corner].lib
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
@@ -24,7 +28,11 @@ set_operating_conditions -analysis_type on_chip_variation
 # A placed layout has ideal clocks and wires estimated from the placement, as the flow times it.
 set routed [expr {[info exists ::env(BLOCK_SPEF)] && $::env(BLOCK_SPEF) ne ""}]
 set ::clock_tree_built $routed
-source constraints/hpf_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  source $::env(FUNC_SDC)
+} else {
+  source constraints/hpf_func.sdc
+}
 if {$routed} {
   set_propagated_clock [all_clocks]
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(BLOCK_SPEF)] 1]

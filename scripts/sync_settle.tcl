@@ -14,7 +14,11 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty views/ctrl_pll_ss.lib
+set pll_views views/ctrl_pll
+if {[info exists ::env(PLL_VIEWS)] && $::env(PLL_VIEWS) ne ""} {
+  set pll_views $::env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_ss.lib
 
 # final layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -34,7 +38,11 @@ sta::set_path_divider /
 
 # functional clocks on the built tree
 set ::clock_tree_built 1
-source constraints/hpf_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  source $::env(FUNC_SDC)
+} else {
+  source constraints/hpf_func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # The settling time takes plain SS delays, so the sign-off margins come off: the 5% derates
