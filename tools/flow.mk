@@ -8,6 +8,15 @@ EQCHECK := eqcheck
 THREADS := 8
 
 BUILD_DIR := build
+
+# constraints and pll views of the level; a speed grade names its own
+FUNC_SDC := constraints/hpf_func.sdc
+FLOW_SDC := constraints/hpf_flow.sdc
+PLL_VIEWS := views/ctrl_pll
+export FUNC_SDC PLL_VIEWS
+SYNTH_EFFORT :=
+export SYNTH_EFFORT
+SDC_INPUTS = $(sort constraints/hpf_func.sdc constraints/hpf_common.sdc $(FUNC_SDC))
 # The stock flow's design settings; a derivative names its own, which include these.
 FLOW_CONFIG := flow/config.mk
 FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG))
@@ -37,7 +46,7 @@ SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,\
                   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                 $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(KIT_LIB_DIR)/$(macro).lib) \
-                $(CURDIR)/views/ctrl_pll_ss.lib
+                $(CURDIR)/$(PLL_VIEWS)_ss.lib
 
 # The platform sets its own dont-use list, so the whole list goes on the command line.
 # DFFHQx4 has no scan twin, and flops and latches stay LVT.
@@ -69,22 +78,22 @@ FORCE:
 
 # synthesis
 SYNTH_INPUTS = design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk \
-               constraints/hpf_func.sdc constraints/hpf_common.sdc views/ctrl_pll_ss.lib views/ctrl_pll.lef
+               $(SDC_INPUTS) $(PLL_VIEWS)_ss.lib views/ctrl_pll.lef
 
 $(STAMP_DIR)/synth: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),'$(TOOL_VERSIONS)')
+	$(call content_stamp,$(SYNTH_INPUTS),'$(TOOL_VERSIONS)' '$(SYNTH_EFFORT)')
 
 $(NETLIST): $(STAMP_DIR)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/hpf_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^registers|^area|^worst slack' $(SYNTH_DIR)/synth.log
 
 # floorplan, through the layout tool in the stock flow
-FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIG_FILES) tools/flow.mk constraints/hpf_flow.sdc constraints/hpf_func.sdc \
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIG_FILES) tools/flow.mk $(sort constraints/hpf_flow.sdc $(FLOW_SDC)) $(SDC_INPUTS) \
                    constraints/hpf_common.sdc flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl \
-                   views/ctrl_pll.lef views/ctrl_pll_ss.lib views/ctrl_pll_ff.lib
+                   views/ctrl_pll.lef $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_ff.lib
 
 $(STAMP_DIR)/floorplan: $(NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),'$(TOOL_VERSIONS)' '$(DONT_USE_CELLS)')
@@ -94,7 +103,10 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # global and detailed placement, with the scan chains stitched after global placement
-PLACE_INPUTS = $(STAMP_DIR)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl
+# PLACE_TABLES names the tables that a level's placement hooks read.
+PLACE_TABLES :=
+PLACE_INPUTS = $(STAMP_DIR)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/sync_place.tcl \
+               flow/post_detail_place.tcl $(PLACE_TABLES)
 
 $(STAMP_DIR)/place: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
@@ -114,8 +126,17 @@ $(PLACE_CHECK): $(PLACE_DB) flow/check_placed.tcl
 
 $(PLACE_TIMING): $(PLACE_DB) flow/report_timing.tcl
 	mkdir -p $(PLACE_DIR)
-	TIMING_DB=$(PLACE_DB) TIMING_SDC=constraints/hpf_func.sdc \
+	TIMING_DB=$(PLACE_DB) TIMING_SDC=$(FUNC_SDC) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_func_ss > $@.log 2>&1
+	sed -n '/^report_wns/,$$p' $@.log > $@
+	head -8 $@
+
+# the same in shift mode
+PLACE_TIMING_SHIFT := $(PLACE_DIR)/timing_shift_ss.txt
+$(PLACE_TIMING_SHIFT): $(PLACE_DB) flow/report_timing.tcl
+	mkdir -p $(PLACE_DIR)
+	TIMING_DB=$(PLACE_DB) TIMING_SDC=$(SHIFT_SDC) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_shift_ss > $@.log 2>&1
 	sed -n '/^report_wns/,$$p' $@.log > $@
 	head -8 $@
 
@@ -197,8 +218,8 @@ ECO_DIR := $(BUILD_DIR)/eco
 ECO_MODES := func shift
 ECO_ROUNDS := 3
 ECO_SHIFT_SDC := constraints/hpf_shift.sdc
-ECO_INPUTS = flow/eco.tcl constraints/hpf_func.sdc $(ECO_SHIFT_SDC) constraints/hpf_common.sdc \
-             views/ctrl_pll_ss.lib views/ctrl_pll_ff.lib
+ECO_INPUTS = flow/eco.tcl $(SDC_INPUTS) $(ECO_SHIFT_SDC) \
+             $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_ff.lib
 
 $(STAMP_DIR)/eco: $(FILL_DB) FORCE
 	$(call content_stamp,$(ECO_INPUTS),'$(ECO_MODES)' '$(ECO_ROUNDS)')
@@ -271,7 +292,7 @@ CLOCK_DIR := $(BUILD_DIR)/clocks
 clock-report: $(CLOCK_DB) flow/report_clocks.tcl
 	mkdir -p $(CLOCK_DIR)
 	for corner in slow fast; do \
-	  TIMING_DB=$(CLOCK_DB) TIMING_SDC=constraints/hpf_func.sdc CLOCK_CORNER=$$corner \
+	  TIMING_DB=$(CLOCK_DB) TIMING_SDC=$(FUNC_SDC) CLOCK_CORNER=$$corner \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$$corner \
 	    > $(CLOCK_DIR)/$$corner.log 2>&1; \
 	  sed -n '/^clock report/,$$p' $(CLOCK_DIR)/$$corner.log > $(CLOCK_DIR)/$$corner.txt; \
@@ -300,7 +321,7 @@ $(VIEW_WORK)/views_%/hpf.lef: $(FINAL_GDS)
 	rm -rf $(@D) $(ORFS_WORK)/logs/asap7/hpf/views_$*
 	mkdir -p $(@D) $(VIEWS_DIR)
 	ln -s $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(@D)/
-	sed -e '/^set_driving_cell /d' -e 's|{ctrl_pll_[a-z]*/ctrl_pll}|{*/ctrl_pll}|' \
+	sed -e '/^set_driving_cell /d' -e 's|{ctrl_pll_[a-z0-9_]*/ctrl_pll}|{*/ctrl_pll}|' \
 	  $(ORFS_RESULTS)/6_final.sdc > $(@D)/6_final.sdc
 	$(ORFS) do-generate_abstract FLOW_VARIANT=views_$* CORNERS=$(VIEW_CORNER_$*) \
 	  > $(VIEWS_DIR)/abstract_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract_$*.log; exit 1; }
@@ -328,8 +349,8 @@ $(VIEWS_DIR)/hpf.spef: $(FINAL_GDS)
 # so the files need nothing of this machine. The register that the budgets refer to is the one
 # nearest the mean clock arrival at the session's corner, so every corner has a file of its own.
 $(HANDOFF_SDC): $(VIEWS_DIR)/hpf_%.sdc: $(FINAL_GDS) $(VIEWS_DIR)/hpf.spef scripts/handoff_timing.tcl \
-                constraints/hpf_func.sdc constraints/hpf_shift.sdc constraints/hpf_common.sdc \
-                views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib
+                $(SDC_INPUTS) constraints/hpf_shift.sdc $(SHIFT_SDC) \
+                $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_tt.lib $(PLL_VIEWS)_ff.lib
 	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(KIT_CORNER_$(word 2,$(subst _, ,$*))) \
 	  HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(VIEWS_DIR)/hpf.spef HANDOFF_WRITE=$@ \
 	  openroad -no_init -threads $(THREADS) -exit scripts/handoff_timing.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \

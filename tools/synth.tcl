@@ -20,7 +20,12 @@ read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
   read_liberty $lib_dir/$macro.lib
 }
-read_liberty views/ctrl_pll_ss.lib
+# a speed grade names its own pll views
+set pll_views views/ctrl_pll
+if {[info exists env(PLL_VIEWS)] && $env(PLL_VIEWS) ne ""} {
+  set pll_views $env(PLL_VIEWS)
+}
+read_liberty ${pll_views}_ss.lib
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
@@ -42,7 +47,12 @@ set_design_rules -same_polarity
 read_rtl -top hpf -blackbox ctrl_pll {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# SYNTH_EFFORT raises the effort for a level whose clock the first build misses.
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cells.txt
