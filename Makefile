@@ -89,8 +89,8 @@ handoff-1.0: views
 MODEL_DIR := $(BUILD_DIR)/models
 MODEL_SHIFT_PORTS := scan_in scan_out
 SHIFT_SDC := constraints/hpf_shift.sdc
-MODEL_INPUTS := scripts/block_timing.tcl constraints/hpf_func.sdc $(SHIFT_SDC) \
-                constraints/hpf_common.sdc views/ctrl_pll_ss.lib views/ctrl_pll_tt.lib views/ctrl_pll_ff.lib
+MODEL_INPUTS = scripts/block_timing.tcl $(SDC_INPUTS) $(SHIFT_SDC) \
+                $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_tt.lib $(PLL_VIEWS)_ff.lib
 KIT_DRIVER_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(KIT_CORNER_$(1))_nldm_220122.lib.gz
 model_mode = $(word 1,$(subst _, ,$(1)))
 model_corner = $(word 2,$(subst _, ,$(1)))
@@ -142,4 +142,5 @@ include ct8.mk
 include ct8_test.mk
 include ct8_checks.mk
 include ct8_pictures.mk
+include ct8_1100.mk
 include power.mk
