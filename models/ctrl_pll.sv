@@ -45,15 +45,28 @@ module ctrl_pll (
     end
   end
 
-  // the delays are never zero, since the loop waits until a period is known
+  // The edges are timed from a running sum of half periods, so that a half period finer than the
+  // time precision (454.5 ps at a 9.09 ns reference) is not rounded again in every cycle. The delays
+  // are never zero, since the loop waits until a period is known.
+  realtime next_edge;
+  bit running;
+  initial running = 1'b0;
+
   /* verilator lint_off ZERODLY */
   always begin
     if (enabled && half_period > 0.0) begin
+      if (!running) begin
+        next_edge = $realtime;
+        running = 1'b1;
+      end
       oscillator = 1'b1;
-      #(half_period);
+      next_edge = next_edge + half_period;
+      #(next_edge - $realtime);
       oscillator = 1'b0;
-      #(half_period);
+      next_edge = next_edge + half_period;
+      #(next_edge - $realtime);
     end else begin
+      running = 1'b0;
       oscillator = 1'b0;
       @(posedge REFCLK or posedge EN);
     end
