@@ -16,7 +16,7 @@ CT8_FORMAL = $(MAKE) --no-print-directory -C formal -j1 BUILD_DIR=$(abspath $(CT
 
 test-ct8: $(CT8_DESIGN)
 	status=0; \
-	signoff run signoff/hpf_ct8.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/hpf_ct8.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants,faults \
 	  --out $(CT8_TEST_DIR) || status=$$?; \
 	$(CT8_FORMAL) || status=1; \
 	exit $$status

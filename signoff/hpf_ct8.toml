@@ -139,6 +139,10 @@ to = ["u_crossing_ring.stats_q"]
 reason = "the statistics snapshot is held until the next handshake, and the ring loads it through a clock gate enabled by the synchronized acknowledge"
 
 # faults
+# The patch is applied inside the sources folder of the build under test (-D build), so that it reaches
+# the copy that the bench reads in any build folder. The leading ./ keeps an absolute build folder from
+# patching the real sources: it is not found in the project's copy, and the fault fails to plant.
 [[fault]]
-patch = "tests/faults/crossing_release_1_0_ct8.patch"
+name = "crossing_release_1_0_ct8"
+build = "patch -p1 -s --batch --forward -d ./$build/ct8/src < tests/faults/crossing_release_1_0_ct8.patch"
 fails = "bench"
