@@ -539,6 +539,41 @@ def check_chains(block):
     report("synchronizer_flops_on_chain", len(wrongly_on), 0, not wrongly_on)
 
 
+def check_adjacent_pairs(block, table, clock):
+    """Synchronizer pairs of one clock placed side by side, with no cell between the stages."""
+    rows = [line for line in open(table) if line.strip() and not line.startswith("#")]
+    header = rows[0].strip().split(",")
+    pairs = [dict(zip(header, row.strip().split(","))) for row in rows[1:]]
+    pairs = [pair for pair in pairs if pair["clock"] == clock]
+    report("adjacent_pairs_in_table", len(pairs), f"at least 1 of {clock}", len(pairs) > 0)
+    fillers = ("FILLER", "TAPCELL", "DECAP", "FILL")
+    apart = []
+    widest = 0.0
+    for pair in pairs:
+        first = block.findInst(pair["first"])
+        second = block.findInst(pair["second"])
+        if first is None or second is None:
+            apart.append(f"{pair['name']}: no instance {pair['first']} or {pair['second']}")
+            continue
+        a = box_um(block, first.getBBox())
+        b = box_um(block, second.getBBox())
+        if abs(a[1] - b[1]) > 1e-6:
+            apart.append(f"{pair['name']}: stages in rows at y {a[1]:.3f} and {b[1]:.3f}")
+            continue
+        gap = (min(a[2], b[2]), a[1], max(a[0], b[0]), a[3])
+        widest = max(widest, gap[2] - gap[0])
+        between = [inst.getName() for inst in block.getInsts()
+                   if inst not in (first, second) and not inst.getMaster().getName().startswith(fillers)
+                   and overlaps(box_um(block, inst.getBBox()), (gap[0] - 1e-6, gap[1], gap[2] + 1e-6, gap[3]))
+                   and gap[2] - gap[0] > 1e-6]
+        if between:
+            apart.append(f"{pair['name']}: {' '.join(between)} between the stages")
+    report("synchronizer_pairs_apart", len(apart), f"0 of {len(pairs)}", not apart)
+    for item in apart:
+        print(f"      {item}")
+    print(f"      widest gap between the stages of a pair: {widest:.3f} um")
+
+
 def is_spare(inst):
     return inst.getName().startswith(SPARE_PREFIX)
 
@@ -811,6 +846,10 @@ def main():
         check_spares(block, args.changed, settings.get("HPF_SPARE_OMIT", "").split())
         check_pins(block, die, keepout, south_top, north_bottom)
         check_chains(block)
+        if settings.get("HPF_ADJACENT_SYNCHRONIZERS"):
+            root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+            table = settings["HPF_ADJACENT_SYNCHRONIZERS"].replace("$(HPF_ROOT)", root)
+            check_adjacent_pairs(block, table, settings.get("HPF_ADJACENT_CLOCK", ""))
 
     if args.routed:
         check_routed(block if args.routed == args.design else load(args, args.routed))
