@@ -30,6 +30,16 @@ $(BUILD_DIR)/ct_bank_%/PASS: $(CT_FILES)
 	@mkdir -p $(BUILD_DIR)
 	BANK_RTL=$(abspath $(BANK_RTL)) $(SBY) -f --prefix $(BUILD_DIR)/ct_bank ct_bank.sby $*
 
+# bounded run of the halving checks from reset, for a bad input of the counter-table bank
+# The initial pass holds the bank for 256 cycles, beyond the induction depth, so a fault in the page
+# path can fail the proof only as an undecided step. 280 steps leave twelve slots after the pass.
+CT_TRACE_FILES := ct_bank_trace.sby $(COMMON) $(BANK_RTL)/hpf_ct_bank.sv fakeram_256x128.sv hpf_ct_bank_formal.sv
+
+$(BUILD_DIR)/ct_bank_trace/FAIL: $(CT_TRACE_FILES)
+	@mkdir -p $(BUILD_DIR)
+	BANK_RTL=$(abspath $(BANK_RTL)) $(SBY) -f -d $(@D) ct_bank_trace.sby > /dev/null || true
+	@test -f $@ || { echo "ct_bank_trace: must fail, ended $$(cat $(@D)/status 2>/dev/null)"; exit 1; }
+
 # configuration crossing, on the patched RTL of release 1.1 and on release 1.0 as released
 CROSSING_RTL ?= $(abspath $(BUILD_DIR)/../eco_1_1/src/rtl)
 RELEASE_RTL := ../rtl
