@@ -49,6 +49,8 @@ ct8-1100: $(G11_DESIGN)
 
 # worst setup paths by class at SS, on the placed layout with estimated wires and on the routed
 # layout with the sign-off run's extraction, under the grade's constraints
+# The constraints and views go on make's command line where a rule calls make, since the flow's
+# rules set their own defaults.
 G11_TIMING_ENV = FUNC_SDC=$(G11_FUNC_SDC) SHIFT_SDC=$(G11_SHIFT_SDC) PLL_VIEWS=$(G11_PLL_VIEWS)
 
 .PHONY: ct8-1100-path-classes ct8-1100-placed-classes
@@ -115,7 +117,7 @@ ir-estimate-ct8-1100: $(IR_ESTIMATE_REFERENCE_DB)
 
 # failure rates of the grade's synchronizers on its sign-off run's extraction, at its periods
 mtbf-ct8-1100:
-	$(G11_TIMING_ENV) $(MAKE) --no-print-directory mtbf MTBF_DIR=$(G11_DIR)/mtbf MTBF_DEF=$(G11_DIR)/final/hpf.def \
+	$(MAKE) --no-print-directory mtbf $(G11_TIMING_ENV) MTBF_DIR=$(G11_DIR)/mtbf MTBF_DEF=$(G11_DIR)/final/hpf.def \
 	  MTBF_SPEF=$(G11_SIGNOFF_DIR)/parasitics/SS.spef MTBF_SYNCHRONIZERS=$(G11_SYNCHRONIZERS)
 
 # views of the grade in $(G11_DIR)/views and their checks, with the PLL's abstract, views and model
@@ -133,7 +135,7 @@ own-checks-ct8-1100-rejects: $(G11_DESIGN)
 	$(MAKE) --no-print-directory ct8-1100 G11_TARGET=ir-estimate-rejects \
 	  G11_EXTRA='IR_ESTIMATE_LIMITS=signoff/hpf_ct8_1100.limits.toml' || status=1; \
 	$(MAKE) --no-print-directory ct8-1100 G11_TARGET=check-model-rejects G11_EXTRA="$(G11_LAYOUT)" || status=1; \
-	$(G11_TIMING_ENV) $(MAKE) --no-print-directory mtbf-rejects MTBF_DIR=$(G11_DIR)/mtbf MTBF_DEF=$(G11_DIR)/final/hpf.def \
+	$(MAKE) --no-print-directory mtbf-rejects $(G11_TIMING_ENV) MTBF_DIR=$(G11_DIR)/mtbf MTBF_DEF=$(G11_DIR)/final/hpf.def \
 	  MTBF_SPEF=$(G11_SIGNOFF_DIR)/parasitics/SS.spef MTBF_SYNCHRONIZERS=$(G11_SYNCHRONIZERS) || status=1; \
 	exit $$status
 
