@@ -56,6 +56,7 @@ test: eco-sources
 	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --only lock,design --out $(BUILD_DIR)/signoff/hpf_1_2.test || status=$$?; \
 	$(MAKE) --no-print-directory formal-crossing || status=1; \
 	$(MAKE) --no-print-directory test-ct8 || status=1; \
+	$(MAKE) --no-print-directory test-ct8-1100 || status=1; \
 	exit $$status
 
 ci-flow: equivalence early check-placed check-floorplan check-floorplan-rejects
@@ -74,8 +75,9 @@ views: $(VIEWS)
 
 # the views of the current releases and their checks: abstract and models, models against the
 # flat timing, constraints; those of release 1.2 (rel12.mk), whose abstract must equal that of
-# release 1.0, and those of the eight-bank derivative of release 2.0 (ct8.mk)
-handoff: handoff-rel12 handoff-ct8
+# release 1.0, those of the eight-bank derivative of release 2.0 (ct8.mk) and those of its 1.1 GHz
+# grade of release 2.1 (ct8_1100.mk)
+handoff: handoff-rel12 handoff-ct8 handoff-ct8-1100
 
 # the views of release 1.0 in build/views and their checks, as the current scripts write them
 .PHONY: handoff-1.0

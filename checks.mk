@@ -137,8 +137,8 @@ own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-mode
 
 # the whole sign-off of release 1.0 from a clean build and its own checks, then the same for
 # release 1.1 on its metal-only change (eco.mk), for release 1.2 on the same layout under its
-# own constraints (rel12.mk) and for the eight-bank derivative of release 2.0 on its own layout
-# (ct8.mk); a failure of any fails the target
+# own constraints (rel12.mk), for the eight-bank derivative of release 2.0 on its own layout
+# (ct8.mk) and for its 1.1 GHz grade of release 2.1 (ct8_1100.mk); a failure of any fails the target
 .PHONY: signoff
 
 signoff: $(FINAL_GDS)
@@ -152,6 +152,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory signoff-rel12 || status=1; \
 	echo "signoff: release 2.0 from $$(date -u +%T)"; \
 	$(MAKE) --no-print-directory signoff-ct8 || status=1; \
+	echo "signoff: release 2.1 from $$(date -u +%T)"; \
+	$(MAKE) --no-print-directory signoff-ct8-1100 || status=1; \
 	echo "signoff: done at $$(date -u +%T)"; \
 	exit $$status
 

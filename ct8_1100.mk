@@ -142,3 +142,34 @@ own-checks-ct8-1100-rejects: $(G11_DESIGN)
 # the grade's limits against the derivative's locked ones, for the run record
 ct8-1100-limits:
 	diff signoff/hpf_ct8.limits.toml signoff/hpf_ct8_1100.limits.toml || test $$? -eq 1
+
+# function of the grade on its copy: the bench at 909 ps with coverage, mutants and the fault
+# The proofs of release 2.0 hold for the grade while its RTL equals the derivative's copy, which is
+# compared here; with a change of its own the grade's copy gets the proofs run on it.
+G11_TEST_DIR := $(BUILD_DIR)/signoff/hpf_ct8_1100.test
+G11_FORMAL_DIR := $(BUILD_DIR)/formal_ct8_1100
+
+.PHONY: test-ct8-1100 formal-ct8-1100 ci-flow-ct8-1100
+
+test-ct8-1100: $(G11_DESIGN) $(CT8_DESIGN)
+	status=0; \
+	signoff run $(G11_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants,faults \
+	  --out $(G11_TEST_DIR) || status=$$?; \
+	if diff -r $(CT8_SRC)/rtl $(G11_SRC)/rtl; then \
+	  echo "test-ct8-1100: the grade's RTL equals the derivative's copy, whose proofs make test-ct8 runs"; \
+	else \
+	  $(MAKE) --no-print-directory formal-ct8-1100 || status=1; \
+	fi; \
+	exit $$status
+
+formal-ct8-1100: $(G11_DESIGN)
+	$(MAKE) --no-print-directory -C formal -j1 BUILD_DIR=$(abspath $(G11_FORMAL_DIR)) \
+	  BANK_RTL=$(abspath $(G11_SRC))/rtl ct-bank
+	$(MAKE) --no-print-directory -C formal -j4 BUILD_DIR=$(abspath $(G11_FORMAL_DIR)) \
+	  CROSSING_RTL=$(abspath $(G11_SRC))/rtl crossing crossing-bound crossing-faults
+	tests/formal_ct8_rejects.sh $(G11_SRC)/rtl $(G11_FORMAL_DIR)/rejects
+
+# the grade in CI: its flow through placement and its floorplan check with the check's bad inputs
+ci-flow-ct8-1100: $(G11_DESIGN)
+	$(MAKE) --no-print-directory ct8-1100 G11_TARGET=place
+	$(MAKE) --no-print-directory check-floorplan-ct8-1100 check-floorplan-ct8-1100-rejects

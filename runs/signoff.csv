@@ -63,3 +63,19 @@ hpf_ct8,setup_slack_ns,0.04653
 hpf_ct8,synth_cells,41227
 hpf_ct8,timed_endpoints,45148
 hpf_ct8,wire_length_um,474394
+hpf_ct8_1100,bench_cycles_per_page,2
+hpf_ct8_1100,bench_promotion_latency,15
+hpf_ct8_1100,cell_area_um2,7560.07
+hpf_ct8_1100,core_area_um2,46710
+hpf_ct8_1100,die_area_um2,47661.5
+hpf_ct8_1100,die_aspect,1.39498
+hpf_ct8_1100,excepted_endpoints,2311
+hpf_ct8_1100,exceptions,22
+hpf_ct8_1100,hold_slack_ns,0.006179
+hpf_ct8_1100,max_delays_ns,0.909
+hpf_ct8_1100,period_ns,9.09
+hpf_ct8_1100,power_mw,102.209
+hpf_ct8_1100,setup_slack_ns,0.031053
+hpf_ct8_1100,synth_cells,40669
+hpf_ct8_1100,timed_endpoints,45148
+hpf_ct8_1100,wire_length_um,484741
