@@ -807,3 +807,128 @@ and ``release-2.0`` the sign-off of every release from a clean checkout.
        34.0% south and 38.8% north; ``ct8-record``: 39.3%, 38.0% and 44.0%
        routed; the east region crowded with the channel's cells fails in
        ``make check-floorplan-ct8-rejects``.
+
+Findings on the plan of the 1.1 GHz grade
+-----------------------------------------
+
+The plan of the speed grade ``hpf_ct8_1100`` was reviewed before its layout was
+built, against the requirements, the constraints and the records of release
+2.0. ``g11-trial`` is the grade's trial placement, ``g11-record`` its first
+whole sign-off with the own checks on the main build, ``g11-release-bars`` its
+sign-off with the release bars, and ``release-2.1`` the sign-off of every
+release from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A 110 MHz reference breaks the PLL's own views, which hold ``REFCLK``
+       to a minimum period of 9,900 ps.
+     - high
+     - The grade has its own PLL views at 110 MHz within 1% (minimum period
+       9,000 ps), written by the same generator, and the integration notes
+       give the reference. Whether the PLL takes 110 MHz and locks at 1.1 GHz,
+       with its jitter and analog current there, is an assumption of the
+       grade on the open list.
+     - ``g11-record``: the sign-off ``REFCLK`` period and pulse checks pass on
+       the grade's views; README, open list.
+   * - S-2
+     - With the design file of release 2.0 the locked bench clocks the core at
+       1,000 ps in every run.
+     - high
+     - The grade's design file gives ``ref_clk`` 9.09 ns. The first run at
+       909 ps then failed ``ring_clock_stop``, because the PLL model rounded
+       its 454.5 ps half period in every cycle and the core edges drifted from
+       the bench's plan, so the model times its edges from a running sum.
+     - ``g11-record``: bench 17 of 17, each run started with
+       ``+period_ns=9.09`` and the log line ``SIGNOFF clock ref_clk 9.090000``;
+       gate-level runs on both netlists pass.
+   * - S-3
+     - At 909 ps the core reset's asserting pair of release 2.0 would come to
+       about 0.01 FIT, at the block's limit.
+     - high
+     - Every ``core_clk`` synchronizer pair is placed side by side in one row
+       with no cell between its stages, and the failure rates are taken from
+       the grade's layout with ``LOCK`` at 110 MHz.
+     - ``make mtbf-ct8-1100`` in ``g11-record``: asserting pair 736.5 ps to
+       settle, 3.9e-9 FIT; block 0.0020 FIT; the floorplan check with a pair
+       split fails (``make check-floorplan-ct8-1100-rejects``).
+   * - S-4
+     - The 909 ps bounds left out ``LOCK`` and the shift-mode port bounds,
+       and ``max_delay_ns`` stayed 1.0, so a bound left at 1,000 ps would pass.
+     - medium
+     - Every one-period bound of both modes follows the constraints' variable
+       ``core_period``, and the grade's limits set ``max_delay_ns`` to 0.909.
+       The shift-mode ring input bound, missed by 273 ps at the first
+       placement, is also given to the flow.
+     - ``g11-record``: sign-off in both modes at SS, TT and FF with every
+       bound at 909 ps (``max_delays_ns`` 0.909); ``g11-trial``.
+   * - S-5
+     - RTL changes in ``rtl/`` and a period variable in the shared
+       constraints would change what releases 1.0 to 2.0 rebuild.
+     - medium
+     - The grade builds from its own copy of the sources, and the shared
+       constraints keep 1,000 ps unless a level sets the period.
+     - ``release-2.1``: final DEFs of 1.0, 1.1 and 2.0 as released.
+
+Findings on release 2.0
+-----------------------
+
+Release 2.0 was read again after its release. Each case below was a gap in
+its records or checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The release commit had no whole clean run: the clean ``make signoff``
+       ran at the commit before and stopped on a missing rule.
+     - medium
+     - The clean run of release 2.1 signs off release 2.0 again from a later
+       commit and shows its final DEF.
+     - ``release-2.1``: DEF of release 2.0 ``a91d4ee70908e185``.
+   * - R6-2
+     - The routed layout's worst paths by class were never recorded, only
+       the placed trial's.
+     - low
+     - The path classes of the routed layouts of releases 2.0 and 2.1 are in
+       the grade's release record.
+     - ``make ct8-path-classes`` and ``make ct8-1100-path-classes``, in
+       *Release 2.1*.
+   * - R6-3
+     - The north half of the east strip holds 9 cells, and the east end of the
+       middle band is sparse, while the outline is fixed.
+     - low
+     - The specification says what that room is for (the PLL's clock and
+       supply routes and later changes). The grade does not need it, since
+       every density stays within its bounds.
+     - ``g11-trial``: east region north 1.4%, every density 26.6% to 43.0%.
+   * - R6-4
+     - The derivative's bench fault runs only with the build folder named
+       ``build``.
+     - low
+     - The patch applies inside the sources folder that ``-D build`` names,
+       through the fault's build command, so ``make test-ct8`` runs the faults
+       check.
+     - ``make test-ct8`` in any build folder: faults 1 of 1.
+   * - R6-5
+     - The eight-bank proof's bad input is rejected only as an undecided
+       induction step.
+     - low
+     - A second bad input (the stale test read from bit 127) is judged by a
+       bounded run of the halving checks from reset, which must end in a
+       failure with a trace.
+     - ``make formal-ct8``: FAIL at step 263 with a trace; the rejects script
+       fails on a pass or an undecided run.

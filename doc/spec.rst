@@ -2097,6 +2097,117 @@ synchronizers and the first stages of the five synchronizers (``LOCK``,
 flops, 1,256 or 1,257 a chain. Scan tests the five flops of the crossing reset
 that are on the chains. No capture patterns are generated for the derivative.
 
+Speed grade 1.1 GHz
+-------------------
+
+Release 2.1 is the derivative ``hpf_ct8`` at a core clock of 1.1 GHz, a quarter
+of the 4.4 GHz DRAM clock of a DDR5-8800 channel, under its own sign-off level
+``hpf_ct8_1100``. It keeps the outline, pins, macro places, power grid and
+spare groups of `Eight-bank derivative`_, so a chip can place either grade in
+the same slot. Only the clock frequencies change, and every other target of
+this specification holds.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks of the speed grade
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0
+     - Release 2.1
+   * - ``core_clk`` on ``u_pll/CLKOUT``, ``core_clk_out``
+     - 1,000 ps
+     - 909 ps
+   * - ``ref_clk``
+     - 10,000 ps (100 MHz)
+     - 9,090 ps (110 MHz)
+   * - ``ring_clk``
+     - 5,000 ps
+     - 5,000 ps
+   * - ``test_clk``
+     - 10,000 ps
+     - 10,000 ps
+
+The PLL keeps its ratio of ten, so the grade needs a reference of 110 MHz. Its
+PLL views (``views/ctrl_pll_110mhz_*.lib``, written by ``scripts/pll_views.py
+--reference-mhz 110``) hold ``REFCLK`` to 110 MHz within 1% (minimum period
+9,000 ps, minimum pulses 3,636.4 ps). The abstract and the model are those of
+release 2.0. Whether the PLL takes 110 MHz and locks at 1.1 GHz, with its jitter
+inside the 20 ps of *Clocking* and its 4 mA on ``VDDA``, is an assumption of the
+grade that the PLL's own data must confirm.
+
+The core period is the variable ``core_period`` of the constraints, 1,000 ps
+unless a level sets it before it reads them. ``ref_clk`` is ten times it, and
+every bound of one core period follows it: the crossings between ``core_clk``
+and ``ring_clk``, the reset inputs, the PLL enable, ``LOCK`` from ``ref_clk``,
+the scan ports in functional mode and the functional ports in shift mode. The
+grade's files (``constraints/hpf_ct8_1100_func.sdc`` and ``_shift.sdc``) set
+909 ps and read the shared ones, so releases 1.x and 2.0 keep their constraints
+unchanged. Uncertainty, on-chip variation, corners and the port budgets in
+absolute time (*Timing budgets*) are the same as for release 2.0, because a
+neighbour's delay is wire and logic and does not shrink with the period.
+
+The flow times one mode. In shift mode the ring ports are bounded by one core
+period from the port, far tighter than their 2 ns budgets on ``ring_clk``, and
+at the grade's trial placement the ring inputs missed that bound by 273 ps. The
+grade's flow constraints (``constraints/hpf_ct8_1100_flow.sdc``) therefore add
+the bound on a virtual clock beside ``ring_clk``, so that placement and repair
+see it. Sign-off reads only the two modes' files.
+
+The grade's design file gives ``ref_clk`` 9.09 ns, because the bench clocks the
+core at a tenth of the reference period, so every run of the bench on the RTL
+and on the netlists clocks the core at 909 ps. The PLL model times its edges
+from a running sum of half periods, since 454.5 ps is finer than the 1 ps time
+precision and a half period rounded in every cycle moved the core edges 1 ps a
+cycle away from the bench's plan.
+
+Build
+~~~~~
+
+The grade is built from its own copy of the sources (``make ct8-1100-sources``:
+the RTL and bench of release 2.0 and any patch in ``eco/ct8_1100/``). No RTL
+change was needed, so the copy's RTL equals that of release 2.0, which ``make
+test-ct8-1100`` compares. Synthesis runs at high effort, because at medium
+effort its own estimate missed 909 ps by 52 ps (36 ps at high). After detailed
+placement, setup is repaired once with wires estimated from the placement.
+
+Placement targets at 909 ps: placed slack at SS in both modes of at least
+32 ps, the placement-to-route loss of release 2.0, and no class of *Timing
+budgets* within 5% of the period (45 ps). The trial placement met both (worst
+class +82.4 ps, the other ports). The clock trunk is decided from the worst
+routed paths with their common-path pessimism removed: those paths share the
+tree down to the last leaf buffer, so a trunk would change only the common part
+that the pessimism removal already takes back, and the grade has no designed
+trunk.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+At 909 ps every synchronizer of ``core_clk`` keeps 91 ps less to settle, at a
+clock 10% faster. Each pair of the core domain (the core reset's releasing and
+asserting pairs, ``req`` and the crossing reset's answer) is therefore placed
+side by side in one row after detailed placement, the second stage in its
+place, the first stage abutting it and the joining inverter on the outer side,
+so that no cell stands between the stages (``flow/sync_place.tcl``). The three
+cells are locked and their neighbours legalized again. The floorplan check
+holds every such pair in one row with no cell between its stages. The failure
+rates are taken from the grade's own settling times, with ``LOCK`` changing
+once in 20 reference cycles of 9.0 ns (``characterization/synchronizers_ct8_1100.csv``).
+
+East strip
+~~~~~~~~~~
+
+The north half of the east strip, under the PLL's band and beside
+``u_ct_b[7]``, holds only taps and spare cells (1.4% placed), and the east end
+of the middle band is sparse too. The fixed outline leaves this room: the
+outline follows the utilization of *Core size*, and the four counter-table
+columns and the PLL set the strip's width. The room carries the PLL's clock
+and supply routes (``ref_clk`` and ``core_clk_out`` enter 0.5 and 1.5 um below
+the keep-out) and is kept for later changes, since logic placed there would sit
+far from the bank units it serves. The grade does not need it, because every
+channel and region density stays within its bounds at 909 ps.
+
 Size
 ----
 

@@ -55,3 +55,8 @@ ct8-handoff,2026-12-26,a434638,"make handoff-ct8 on the main build (views, model
 ct8-rejects,2026-12-26,a434638,make own-checks-ct8-rejects on the main build (every bad input rejected),,,,,,,,runs/release_2_0.rst
 ci-2.0,2026-12-26,b4c8ce9,".ci/run in a clean clone with an empty environment, beside the clean release run (passed in 36 minutes)",,,,,,,,runs/release_2_0.rst
 release-2.0,2026-12-26,df2ec5a,"make signoff from a clean checkout of 3bf9f5b (SIGNOFF PASS for 1.0, 1.1, 1.2 and 2.0; DEFs of 1.0 and 1.1 as released; the derivative's placed floorplan check lacked a rule), make own-checks-ct8 at df2ec5a in the same checkout (pass), make handoff and the rejects",46.5,0.0,9.0,0,0,53497,46710,runs/release_2_0.rst
+g11-trial,2026-12-26,cf4adb3,"placement and global route of the 1.1 GHz grade (ideal clocks at placement; high-effort synthesis, placement repair, shift ring bound in the flow)",82.2,0.0,6.1,0,,51547,46710,runs/place_ct8_1100_trial.rst
+g11-record,2026-12-26,ebc46fb,"first whole sign-off of hpf_ct8_1100 with --record and its own checks on the main build (SIGNOFF PASS, 29 passed; every own check passes)",31.1,0.0,6.2,0,0,51438,46710,runs/release_2_1.rst
+g11-release-bars,2026-12-26,ebc46fb,sign-off of hpf_ct8_1100 with --release on the main build (SIGNOFF PASS; record 18 of 18; faults 1 of 1),31.1,0.0,6.2,0,0,51438,46710,runs/release_2_1.rst
+g11-handoff,2026-12-26,ebc46fb,"make handoff-ct8-1100 on the main build (views, model within +0.01 and -0.06 ps, hand-off constraints equal to the final timing)",,,,,,,,runs/release_2_1.rst
+g11-rejects,2026-12-26,ebc46fb,make own-checks-ct8-1100-rejects on the main build (every bad input rejected),,,,,,,,runs/release_2_1.rst

@@ -6,14 +6,16 @@ at least twice in an epoch in two Bloom stages, counts them in a set-associative
 counter table that halves at every epoch end, and reports each page whose count
 reaches a programmable threshold to the migration engine. It is one flat hardened
 block, `hpf`, in ASAP7 at 1.0 GHz, with the controller-clock PLL as a black box,
-built at two table sizes:
+built at two table sizes and, for the larger, two speed grades:
 
 - `hpf` (releases 1.0 to 1.2): six counter-table banks, 6,144 pages, 14 SRAM
   macros and a FIFO register file;
 - `hpf_ct8` (release 2.0): eight counter-table banks, 8,192 pages, 16 SRAM
-  macros and the FIFO, for a channel whose hot set needs the larger table.
+  macros and the FIFO, for a channel whose hot set needs the larger table;
+- `hpf_ct8_1100` (release 2.1): `hpf_ct8` at 1.1 GHz from a 110 MHz reference,
+  for a DDR5-8800 channel, on the outline and pins of release 2.0.
 
-Both have the same ports, registers, clocks and modes. The specification is
+All have the same ports, registers and modes. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip's
 side is in `doc/integration.rst`, and `runs/` holds the run table
 (`runs/runs.csv`) and a record of every run that decided something.
@@ -28,24 +30,24 @@ colour of its spare region and the 78 spare groups outlined.
 
 ## Targets
 
-| Target | Limit | Release 1.2, `hpf` | Release 2.0, `hpf_ct8` |
-|---|---|---|---|
-| Setup at SS, 5% OCV and 30 ps uncertainty | 1.0 GHz | +125.0 ps func, +176.6 ps shift (`release-1.2`) | +104.2 ps func, +46.5 ps shift (`release-2.0`) |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`release-1.2`) | +9.0 ps func and shift FF (`release-2.0`) |
-| Throughput, promotion latency | 2.0 cycles a page, 20 cycles | 2.0, 14 (`release-1.2`) | 2.0, 14 (`release-2.0`) |
-| Line and branch coverage, mutants caught | 90%, 85% (control 70%) | 100%, 100%, 30 of 30 (control 19 of 20) (`release-1.2`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.0`) |
-| Size | about 48,000 cells | 37,605 synthesized, 48,860 placed (`release-1.2`) | 41,227 synthesized, 53,497 placed (`release-2.0`) |
-| Outline | 1.39 to 1.41 taller than wide, area fixed at freeze | 171.720 × 239.490 um, 41,125 um², 1.395 (`release-1.2`) | 184.842 × 257.850 um, 47,661.5 um², 1.395 (`release-2.0`) |
-| Clock insertion, skew, `core_clk_out` at SS | 350 ps, 80 ps, 150 ps | 282.5, 26.9, 29.1 ps (`release-1.2`) | 308.7, 34.5, 28.7 ps (`release-2.0`) |
-| Static drop, core rails | 2.5% | 1.59% VDD, 2.04% VSS (`release-1.2`) | 1.49% VDD, 1.73% VSS (`release-2.0`) |
-| Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) |
-| SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) |
-| Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) |
-| Scan ports against the falling edge of `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) |
-| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) |
-| Synchronizer failure rate of the block at SS | 0.01 FIT | 4.1e-6 FIT (`mtbf-1.2`) | 9.3e-6 FIT (`release-2.0`) |
-| DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) |
-| Power in the workload | | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) |
+| Target | Limit | Release 1.2, `hpf` | Release 2.0, `hpf_ct8` | Release 2.1, `hpf_ct8_1100` |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV and 30 ps uncertainty | 1.0 GHz (2.1: 1.1 GHz) | +125.0 ps func, +176.6 ps shift (`release-1.2`) | +104.2 ps func, +46.5 ps shift (`release-2.0`) | +31.1 ps func, +209.8 ps shift at 909 ps (`g11-record`) |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`release-1.2`) | +9.0 ps func and shift FF (`release-2.0`) | +6.2 ps func FF, +6.8 ps shift FF (`g11-record`) |
+| Throughput, promotion latency | 2.0 cycles a page, 20 cycles | 2.0, 14 (`release-1.2`) | 2.0, 14 (`release-2.0`) | 2.0, 15 (`g11-record`) |
+| Line and branch coverage, mutants caught | 90%, 85% (control 70%) | 100%, 100%, 30 of 30 (control 19 of 20) (`release-1.2`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.0`) | 100%, 100%, 30 of 30 (control 20 of 20) (`g11-record`) |
+| Size | about 48,000 cells | 37,605 synthesized, 48,860 placed (`release-1.2`) | 41,227 synthesized, 53,497 placed (`release-2.0`) | 40,669 synthesized, 51,438 placed (`g11-record`) |
+| Outline | 1.39 to 1.41 taller than wide, area fixed at freeze | 171.720 × 239.490 um, 41,125 um², 1.395 (`release-1.2`) | 184.842 × 257.850 um, 47,661.5 um², 1.395 (`release-2.0`) | that of release 2.0 (`g11-record`) |
+| Clock insertion, skew, `core_clk_out` at SS | 350 ps, 80 ps, 150 ps | 282.5, 26.9, 29.1 ps (`release-1.2`) | 308.7, 34.5, 28.7 ps (`release-2.0`) | 284.6, 26.3, 28.9 ps (`g11-record`) |
+| Static drop, core rails | 2.5% | 1.59% VDD, 2.04% VSS (`release-1.2`) | 1.49% VDD, 1.73% VSS (`release-2.0`) | 1.62% VDD, 1.88% VSS (`g11-record`) |
+| Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) | 0.073% VDDA, 0.855% VSSA (`g11-record`) |
+| SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) | 2.5% (`g11-record`) |
+| Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) | 1.67%; 20.0 um to a free spare of every kind (`g11-record`) |
+| Scan ports against the falling edge of `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) | `scan_in` hold +2,970.8 ps at SS, `scan_out` early +3,063.3 ps at FF (`g11-handoff`) |
+| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) | +0.01 and -0.06 ps (`g11-handoff`) |
+| Synchronizer failure rate of the block at SS | 0.01 FIT | 4.1e-6 FIT (`mtbf-1.2`) | 9.3e-6 FIT (`release-2.0`) | 0.0020 FIT (`g11-record`) |
+| DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) | clean, deck on 99 of 494 windows (`g11-record`) |
+| Power in the workload | | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) | 102.2 mW (`g11-record`) |
 
 Runs `release-1.2` and `release-2.0` are clean checkouts of the two releases
 built and signed off by `make signoff` with an empty home folder (run table
@@ -64,19 +66,22 @@ corner.
 ## Use
 
 The test command is `make test`: the sign-off command's lock, design, bench,
-coverage and mutant checks of release 1.0, of release 1.1 on its patched copy
-and of release 2.0 at eight banks, the lock and design checks of release 1.2,
-and the proofs of the crossing and of the eight-bank counter-table bank.
+coverage and mutant checks of release 1.0, of release 1.1 on its patched copy,
+of release 2.0 at eight banks and of release 2.1 at 909 ps (with the bench
+faults of both), the lock and design checks of release 1.2, and the proofs of
+the crossing and of the eight-bank counter-table bank.
 `make signoff` rebuilds every result from the committed files into `build/`
 and signs off every release with the project's own checks: release 1.0, the
 metal-only change of release 1.1, release 1.2 on that layout under its own
-constraints, and the derivative of release 2.0 in `build/ct8`
-(`make ct8 CT8_TARGET=...` runs any flow target there). `make handoff` writes and
-checks the views of releases 1.2 and 2.0. `make own-checks-rejects`,
-`make own-checks-eco11-rejects`, `make own-checks-rel12-rejects` and
-`make own-checks-ct8-rejects` show every own check failing on its bad input.
-CI runs `.ci/run`: `make test`, and the flows of both builds through placement
-with their floorplan checks.
+constraints, the derivative of release 2.0 in `build/ct8`
+(`make ct8 CT8_TARGET=...` runs any flow target there) and its speed grade of
+release 2.1 in `build/ct8_1100` (`make ct8-1100 G11_TARGET=...`). `make handoff`
+writes and checks the views of releases 1.2, 2.0 and 2.1.
+`make own-checks-rejects`, `make own-checks-eco11-rejects`,
+`make own-checks-rel12-rejects`, `make own-checks-ct8-rejects` and
+`make own-checks-ct8-1100-rejects` show every own check failing on its bad
+input. CI runs `.ci/run`: `make test`, and the flows of the three builds through
+placement with their floorplan checks.
 
 The project needs the machine's `signoff` command (sign-off), the open tools of
 OpenROAD-flow-scripts with its ASAP7 platform, OpenSTA, Verilator, SymbiYosys
