@@ -91,20 +91,24 @@ steps are in [tools/README.rst](tools/README.rst).
 
 ## Open
 
-- Release 2.0 has no designed clock trunk. The clock-tree database read 326.6 ps
-  of insertion at SS, over the plan's trigger of about 320 ps, and the routed
-  layout reads 308.7 ps against 350 ps.
-- The clock gates are the second-last stage before their registers in both
+- Release 2.1 rests on the PLL taking a 110 MHz reference and locking at
+  1.1 GHz with at most 20 ps of jitter and 4 mA on `VDDA`, which are the PLL's
+  own data and not the project's.
+- Release 2.1 keeps +31.1 ps of setup at func SS and +6.2 ps of hold at FF, and
+  its synchronizers 0.0020 FIT; with the PLL's 20 ps of jitter taken off the
+  settling time the block would be at about 0.0067 FIT, and with all 30 ps of
+  setup uncertainty at about 0.012 FIT, over the 0.01 limit.
+- Releases 2.0 and 2.1 have no designed clock trunk. In release 2.0 the
+  clock-tree database read 326.6 ps of insertion at SS, over the plan's trigger
+  of about 320 ps, and the routed layout reads 308.7 ps against 350 ps; in
+  release 2.1 the worst paths part only at the last leaf buffer (284.6 ps).
+- The clock gates are the second-last stage before their registers in every
   builds: the tree builder adds one buffer below every gate copy.
-- The clean `make signoff` of release 2.0 ran at commit 3bf9f5b and stopped
-  only on the derivative's placed floorplan check, which had no rule for its
-  DEF; the fix of df2ec5a was checked in that checkout (`make own-checks-ct8`),
-  not by a second whole clean run.
-- The eight-bank proof's bad input is rejected as a failed induction step, not
-  by a trace from reset, and the derivative's bench fault runs only with the
-  build folder named `build`.
+- The eight-bank proof's parity bad input is still rejected only as a failed
+  induction step; its second bad input fails by a trace from reset.
 - CI took 36 minutes beside the clean release run, over the 20 minutes aimed at.
-- Hold at FF has 2.55 ps of margin in release 1.2 and 9.0 ps in release 2.0.
+- Hold at FF has 2.55 ps of margin in release 1.2, 9.0 ps in release 2.0 and
+  6.2 ps in release 2.1.
 - The timing models are exact at the board's driver and load only; another
   driver on the long `rbus_in` nets reads up to about 4 ps optimistic.
 - The failure rates rest on SS only, one slew and load per cell, no jitter, no
@@ -114,7 +118,7 @@ steps are in [tools/README.rst](tools/README.rst).
   synchronizers are spare scan flops in different groups.
 - Capture patterns are generated for no release; those of release 1.0 are not
   valid for release 1.1 or 1.2.
-- The crossing-reset flops have no reset in releases 1.1, 1.2 and 2.0, so the
+- The crossing-reset flops have no reset in releases 1.1 to 2.1, so the
   first core reset after power-up or scan needs both clocks running.
 - Five conditions of the crossing reset are margins that no property needs.
 - The equivalence checker gives no answer after the clock tree, so it proves the
