@@ -103,7 +103,7 @@ steps are in [tools/README.rst](tools/README.rst).
   of about 320 ps, and the routed layout reads 308.7 ps against 350 ps; in
   release 2.1 the worst paths part only at the last leaf buffer (284.6 ps).
 - The clock gates are the second-last stage before their registers in every
-  builds: the tree builder adds one buffer below every gate copy.
+  build: the tree builder adds one buffer below every gate copy.
 - The eight-bank proof's parity bad input is still rejected only as a failed
   induction step; its second bad input fails by a trace from reset.
 - CI took 36 minutes beside the clean release run, over the 20 minutes aimed at.
