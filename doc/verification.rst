@@ -686,12 +686,11 @@ aside as changing only a RAM's idle pins, and all five were redrawn.
 
 The deliberate fault of the derivative's configuration,
 ``tests/faults/crossing_release_1_0_ct8.patch``, puts the crossing of release
-1.0 back. The fault check, run on the derivative's copy in the main build
-folder, passed, with ``ring_clock_stop`` failing at its first streamed reads
-after start-up as at six banks. The patch names the files of the copy under
-``build/``, so with another build folder it lands in a copy that the bench does
-not read, and the check fails. ``make test-ct8`` therefore leaves the fault to
-the derivative's whole sign-off.
+1.0 back. Its paths count from the sources folder, and the fault's build
+command applies it inside the copy of the build folder that ``-D build`` names,
+so ``make test-ct8`` runs the fault check in any build folder. The check passes
+with ``ring_clock_stop`` failing at its first streamed reads after start-up, as
+at six banks.
 
 ``make formal-ct8`` proves the counter-table bank on the derivative's copy and
 runs the crossing's proofs, bounds and faults on it. The Bloom bank reads no
@@ -724,13 +723,57 @@ eight-bank copy (96 s and 4 s) and are not repeated there.
      - 18 of 18 tasks fail on the five faults
      -
 
-The counter-table proof is seen to fail on a copy whose epoch parity sits in
-bit 127 of the set word (``tests/formal_ct8_rejects.sh``). At six banks that
-is the parity's own bit, and at eight the bench passes the copy, 12 of 12
-runs, because the bit is read where it is written. Only the set layout of the
-proof tells. The base case reaches no set write within its eight steps, since
-the initial pass takes 256 cycles, so the fault shows as a failed induction
-step on the assertion that the bits above the parity are zero.
+The counter-table proof is seen to fail on two copies
+(``tests/formal_ct8_rejects.sh``). The first keeps the epoch parity in bit 127
+of the set word. At six banks that is the parity's own bit, and at eight the
+bench passes the copy, 12 of 12 runs, because the bit is read where it is
+written. Only the set layout of the proof tells. The base case reaches no set
+write within its eight steps, since the initial pass takes 256 cycles, so this
+fault shows as a failed induction step on the assertion that the bits above the
+parity are zero. The second reads the stale test from bit 127 while the parity
+is still written to bit 123. A bounded run of the halving checks from reset to
+280 steps (``formal/ct_bank_trace.sby``) fails on it at step 263 with a trace,
+where a page that the model counts as a hit is allocated again, and the rejects
+script requires that failure and its trace. The bench also fails this copy, in
+5 of its 12 runs.
+
+Speed grade 1.1 GHz
+-------------------
+
+The grade's design file gives ``ref_clk`` 9.09 ns, so the bench clocks the core
+at 909 ps in every run, on the RTL and on both netlists. ``make test-ct8-1100``
+runs the sign-off command's lock, design, bench, coverage, mutant and fault
+checks on the grade's copy, and compares the copy's RTL with the derivative's.
+The two are equal, so the proofs of ``make formal-ct8`` stand for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0 at 1,000 ps
+     - Release 2.1 at 909 ps
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+   * - cycles per sampled page, request to promotion notice
+     - 2.0, 14
+     - 2.0, 15
+   * - lines, branches
+     - 521 of 521, 234 of 234
+     - 521 of 521, 234 of 234
+   * - mutants, all modules and control logic
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - deliberate fault
+     - caught by ``ring_clock_stop``
+     - caught by ``ring_clock_stop``
+
+The first run at 909 ps failed ``ring_clock_stop``, which plans each core edge
+to the picosecond from a period of a tenth of the reference. The PLL model
+rounded its half period of 454.5 ps in every cycle, so its edges drifted 1 ps a
+cycle from the plan. It now times them from a running sum of half periods,
+which leaves the edges of every earlier release where they were, and every run
+passes.
 
 Not run
 -------
@@ -753,5 +796,8 @@ Not run
 * The release 1.1 bench runs on the netlists of release 1.1 only inside the
   whole sign-off (gate-level simulation of every run, 24 of 24 in run
   ``release-1.1``), from random starts, with no delays.
-* ``make test-ct8`` runs the derivative's bench on the RTL only. Its netlists
-  are simulated in the derivative's whole sign-off.
+* ``make test-ct8`` and ``make test-ct8-1100`` run the bench on the RTL only.
+  The netlists are simulated in each level's whole sign-off.
+* The bounded run of the counter-table bank is made only on its bad input. On
+  the correct copy a run that finds nothing takes minutes a step past the
+  initial pass, and the unbounded proof already covers it.
