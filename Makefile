@@ -45,19 +45,45 @@ runs/hpf_routed.png: $(PICTURE_SOURCE) scripts/layout_picture.py
 
 picture: doc/hpf_layout.png runs/hpf_routed.png
 
-# function of release 1.0, then of release 1.1 on its patched copy, the lock and design of release 1.2,
+# function of release 1.0, of release 1.1 on its patched copy, the lock and design of release 1.2,
 # whose function is that of release 1.1, the crossing's proofs, and the function and proofs of the
-# eight-bank derivative of release 2.0 (ct8_test.mk)
-test: eco-sources
+# eight-bank derivative (ct8_test.mk) and of its 1.1 GHz grade (ct8_1100.mk)
+# The parts run side by side, each into a log of its own in $(TEST_LOG_DIR), and a part that fails
+# shows the end of its log. The sources are copied first, and the parts take the copies as they are,
+# so that no two of them write the same copy.
+TEST_PARTS := test-1.0 test-1.1 test-1.2 formal-crossing test-ct8 test-ct8-1100
+TEST_JOBS := 3
+TEST_LOG_DIR := $(BUILD_DIR)/test
+TEST_SOURCES = $(ECO11_DESIGN) $(CT8_DESIGN) $(G11_DESIGN)
+
+.PHONY: test test-1.0 test-1.1 test-1.2 $(addprefix test-log-,$(TEST_PARTS))
+
+test: $(TEST_SOURCES)
+	rm -rf $(TEST_LOG_DIR)
+	mkdir -p $(TEST_LOG_DIR)
 	status=0; \
-	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test || status=$$?; \
-	signoff run signoff/hpf_1_1.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD_DIR)/signoff/hpf_1_1.test || status=$$?; \
-	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --only lock,design --out $(BUILD_DIR)/signoff/hpf_1_2.test || status=$$?; \
-	$(MAKE) --no-print-directory formal-crossing || status=1; \
-	$(MAKE) --no-print-directory test-ct8 || status=1; \
-	$(MAKE) --no-print-directory test-ct8-1100 || status=1; \
+	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(addprefix test-log-,$(TEST_PARTS)) || status=1; \
+	for part in $(TEST_PARTS); do \
+	  echo "test: $$part $$(cat $(TEST_LOG_DIR)/$$part.status 2>/dev/null || echo FAIL, no status), $(TEST_LOG_DIR)/$$part.log"; \
+	done; \
 	exit $$status
+
+$(addprefix test-log-,$(TEST_PARTS)): test-log-%:
+	if $(MAKE) --no-print-directory $(addprefix -o ,$(TEST_SOURCES)) $* > $(TEST_LOG_DIR)/$*.log 2>&1; then \
+	  echo PASS > $(TEST_LOG_DIR)/$*.status; \
+	else \
+	  echo FAIL > $(TEST_LOG_DIR)/$*.status; tail -40 $(TEST_LOG_DIR)/$*.log; exit 1; \
+	fi
+
+test-1.0:
+	signoff run signoff/hpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/hpf.test
+
+test-1.1: eco-sources
+	signoff run signoff/hpf_1_1.toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/hpf_1_1.test
+
+test-1.2:
+	signoff run signoff/hpf_1_2.toml -D build=$(BUILD_DIR) --only lock,design --out $(BUILD_DIR)/signoff/hpf_1_2.test
 
 ci-flow: equivalence early check-placed check-floorplan check-floorplan-rejects
 
