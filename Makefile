@@ -50,7 +50,8 @@ picture: doc/hpf_layout.png runs/hpf_routed.png
 # eight-bank derivative (ct8_test.mk) and of its 1.1 GHz grade (ct8_1100.mk)
 # The parts run side by side, each into a log of its own in $(TEST_LOG_DIR), and a part that fails
 # shows the end of its log. The sources are copied first, and the parts take the copies as they are,
-# so that no two of them write the same copy.
+# so that no two of them write the same copy. The copies are named by their targets here, because
+# their files are defined in the makefiles included below.
 TEST_PARTS := test-1.0 test-1.1 test-1.2 formal-crossing test-ct8 test-ct8-1100
 TEST_JOBS := 3
 TEST_LOG_DIR := $(BUILD_DIR)/test
@@ -58,7 +59,7 @@ TEST_SOURCES = $(ECO11_DESIGN) $(CT8_DESIGN) $(G11_DESIGN)
 
 .PHONY: test test-1.0 test-1.1 test-1.2 $(addprefix test-log-,$(TEST_PARTS))
 
-test: $(TEST_SOURCES)
+test: eco-sources ct8-sources ct8-1100-sources
 	rm -rf $(TEST_LOG_DIR)
 	mkdir -p $(TEST_LOG_DIR)
 	status=0; \
