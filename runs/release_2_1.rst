@@ -306,3 +306,53 @@ ps at FF against the falling edge of ``test_clk``.
 ``make own-checks-ct8-1100-rejects`` (5 minutes, run ``g11-rejects``) saw the
 synchronizer placement items, the drop estimate, the model check and the
 failure-rate check fail on every bad input.
+
+Clean checkout
+--------------
+
+A clean clone of commit 3de707a, built with an empty environment and home
+folder, ran ``make signoff`` in 157 minutes on 8 threads for the flow, while CI
+rehearsals shared the machine (run ``release-2.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - Verdict
+   * - release 1.0: synthesis, layout, sign-off, own checks
+     - 23.5
+     - SIGNOFF PASS, 28 passed; final DEF ``eaa6d12aa2dfa8d4...`` as released
+   * - release 1.1: metal-only change, sign-off, own checks
+     - 24.5
+     - SIGNOFF PASS, 30 passed; final DEF ``1ecc80dd249a09e5...`` as released
+   * - release 1.2: sign-off, own checks, failure rates
+     - 29.0
+     - SIGNOFF PASS, 30 passed
+   * - release 2.0: layout, sign-off, own checks, failure rates
+     - 35.4
+     - SIGNOFF PASS, 29 passed; final DEF ``a91d4ee70908e185...`` as released
+   * - release 2.1: layout, sign-off, own checks, failure rates
+     - 44.5
+     - SIGNOFF PASS, 29 passed; final DEF ``57db9c006ebfc8a6...``, the same
+       as the main build's
+
+Every own check passed on every layout, and ``make signoff`` exited 0. The
+grade's 93 sign-off figures equal those of ``g11-record`` but for the
+simulator's run time. Release 2.0's layout is reproduced here from a commit
+later than its release, 3de707a, whose changes to the shared constraints,
+scripts and PLL model leave it as released.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 3de707a with an empty environment passed in
+43.6 minutes beside the clean release run (run ``ci-2.1``). ``make test`` was
+then split into six parts run three at a time, each into its own log under
+``build/test``. The first rehearsal of that (e771a84, run ``ci-2.1-parallel``)
+failed five of the six parts: the target's prerequisites named the source
+copies by variables that the makefiles included later define, so in a clean
+clone no copy was made, while the main build still had its copies. With the
+copies named by their targets (4676a76) ``.ci/run`` passed in 41.6 minutes
+beside the clean release run (run ``ci-2.1-fixed``), ``make test`` taking about
+26 of them.

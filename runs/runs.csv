@@ -60,3 +60,7 @@ g11-record,2026-12-26,ebc46fb,"first whole sign-off of hpf_ct8_1100 with --recor
 g11-release-bars,2026-12-26,ebc46fb,sign-off of hpf_ct8_1100 with --release on the main build (SIGNOFF PASS; record 18 of 18; faults 1 of 1),31.1,0.0,6.2,0,0,51438,46710,runs/release_2_1.rst
 g11-handoff,2026-12-26,ebc46fb,"make handoff-ct8-1100 on the main build (views, model within +0.01 and -0.06 ps, hand-off constraints equal to the final timing)",,,,,,,,runs/release_2_1.rst
 g11-rejects,2026-12-26,ebc46fb,make own-checks-ct8-1100-rejects on the main build (every bad input rejected),,,,,,,,runs/release_2_1.rst
+ci-2.1,2026-12-26,3de707a,".ci/run in a clean clone with an empty environment, beside the clean release run (passed in 43.6 minutes)",,,,,,,,runs/release_2_1.rst
+ci-2.1-parallel,2026-12-26,e771a84,".ci/run in a clean clone after make test was split into parts run three at a time (failed: five parts found no source copy, since the prerequisites were read before their makefiles)",,,,,,,,runs/release_2_1.rst
+ci-2.1-fixed,2026-12-27,4676a76,".ci/run in a clean clone with the source copies named by their targets, beside the clean release run (passed in 41.6 minutes)",,,,,,,,runs/release_2_1.rst
+release-2.1,2026-12-27,3de707a,"make signoff from a clean checkout of 3de707a (SIGNOFF PASS for 1.0, 1.1, 1.2, 2.0 and 2.1 in 157 minutes; every own check passes; DEFs of 1.0, 1.1 and 2.0 as released, 2.1 equal to the main build's)",31.1,0.0,6.2,0,0,51438,46710,runs/release_2_1.rst

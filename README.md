@@ -32,26 +32,27 @@ colour of its spare region and the 78 spare groups outlined.
 
 | Target | Limit | Release 1.2, `hpf` | Release 2.0, `hpf_ct8` | Release 2.1, `hpf_ct8_1100` |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV and 30 ps uncertainty | 1.0 GHz (2.1: 1.1 GHz) | +125.0 ps func, +176.6 ps shift (`release-1.2`) | +104.2 ps func, +46.5 ps shift (`release-2.0`) | +31.1 ps func, +209.8 ps shift at 909 ps (`g11-record`) |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`release-1.2`) | +9.0 ps func and shift FF (`release-2.0`) | +6.2 ps func FF, +6.8 ps shift FF (`g11-record`) |
-| Throughput, promotion latency | 2.0 cycles a page, 20 cycles | 2.0, 14 (`release-1.2`) | 2.0, 14 (`release-2.0`) | 2.0, 15 (`g11-record`) |
-| Line and branch coverage, mutants caught | 90%, 85% (control 70%) | 100%, 100%, 30 of 30 (control 19 of 20) (`release-1.2`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.0`) | 100%, 100%, 30 of 30 (control 20 of 20) (`g11-record`) |
-| Size | about 48,000 cells | 37,605 synthesized, 48,860 placed (`release-1.2`) | 41,227 synthesized, 53,497 placed (`release-2.0`) | 40,669 synthesized, 51,438 placed (`g11-record`) |
-| Outline | 1.39 to 1.41 taller than wide, area fixed at freeze | 171.720 × 239.490 um, 41,125 um², 1.395 (`release-1.2`) | 184.842 × 257.850 um, 47,661.5 um², 1.395 (`release-2.0`) | that of release 2.0 (`g11-record`) |
-| Clock insertion, skew, `core_clk_out` at SS | 350 ps, 80 ps, 150 ps | 282.5, 26.9, 29.1 ps (`release-1.2`) | 308.7, 34.5, 28.7 ps (`release-2.0`) | 284.6, 26.3, 28.9 ps (`g11-record`) |
-| Static drop, core rails | 2.5% | 1.59% VDD, 2.04% VSS (`release-1.2`) | 1.49% VDD, 1.73% VSS (`release-2.0`) | 1.62% VDD, 1.88% VSS (`g11-record`) |
-| Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) | 0.073% VDDA, 0.855% VSSA (`g11-record`) |
-| SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) | 2.5% (`g11-record`) |
-| Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) | 1.67%; 20.0 um to a free spare of every kind (`g11-record`) |
+| Setup at SS, 5% OCV and 30 ps uncertainty | 1.0 GHz (2.1: 1.1 GHz) | +125.0 ps func, +176.6 ps shift (`release-1.2`) | +104.2 ps func, +46.5 ps shift (`release-2.0`) | +31.1 ps func, +209.8 ps shift at 909 ps (`release-2.1`) |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`release-1.2`) | +9.0 ps func and shift FF (`release-2.0`) | +6.2 ps func FF, +6.8 ps shift FF (`release-2.1`) |
+| Throughput, promotion latency | 2.0 cycles a page, 20 cycles | 2.0, 14 (`release-1.2`) | 2.0, 14 (`release-2.0`) | 2.0, 15 (`release-2.1`) |
+| Line and branch coverage, mutants caught | 90%, 85% (control 70%) | 100%, 100%, 30 of 30 (control 19 of 20) (`release-1.2`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.0`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.1`) |
+| Size | about 48,000 cells | 37,605 synthesized, 48,860 placed (`release-1.2`) | 41,227 synthesized, 53,497 placed (`release-2.0`) | 40,669 synthesized, 51,438 placed (`release-2.1`) |
+| Outline | 1.39 to 1.41 taller than wide, area fixed at freeze | 171.720 × 239.490 um, 41,125 um², 1.395 (`release-1.2`) | 184.842 × 257.850 um, 47,661.5 um², 1.395 (`release-2.0`) | that of release 2.0 (`release-2.1`) |
+| Clock insertion, skew, `core_clk_out` at SS | 350 ps, 80 ps, 150 ps | 282.5, 26.9, 29.1 ps (`release-1.2`) | 308.7, 34.5, 28.7 ps (`release-2.0`) | 284.6, 26.3, 28.9 ps (`release-2.1`) |
+| Static drop, core rails | 2.5% | 1.59% VDD, 2.04% VSS (`release-1.2`) | 1.49% VDD, 1.73% VSS (`release-2.0`) | 1.62% VDD, 1.88% VSS (`release-2.1`) |
+| Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) | 0.073% VDDA, 0.855% VSSA (`release-2.1`) |
+| SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) | 2.5% (`release-2.1`) |
+| Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) | 1.67%; 20.0 um to a free spare of every kind (`release-2.1`) |
 | Scan ports against the falling edge of `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) | `scan_in` hold +2,970.8 ps at SS, `scan_out` early +3,063.3 ps at FF (`g11-handoff`) |
 | Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) | +0.01 and -0.06 ps (`g11-handoff`) |
-| Synchronizer failure rate of the block at SS | 0.01 FIT | 4.1e-6 FIT (`mtbf-1.2`) | 9.3e-6 FIT (`release-2.0`) | 0.0020 FIT (`g11-record`) |
-| DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) | clean, deck on 99 of 494 windows (`g11-record`) |
-| Power in the workload | | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) | 102.2 mW (`g11-record`) |
+| Synchronizer failure rate of the block at SS | 0.01 FIT | 4.1e-6 FIT (`mtbf-1.2`) | 9.3e-6 FIT (`release-2.0`) | 0.0020 FIT (`release-2.1`) |
+| DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) | clean, deck on 99 of 494 windows (`release-2.1`) |
+| Power in the workload | | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) | 102.2 mW (`release-2.1`) |
 
-Runs `release-1.2` and `release-2.0` are clean checkouts of the two releases
-built and signed off by `make signoff` with an empty home folder (run table
-`runs/runs.csv`). Each release's record in `runs/` gives every figure at every
+Runs `release-1.2`, `release-2.0` and `release-2.1` are clean checkouts built
+and signed off by `make signoff` with an empty home folder (run table
+`runs/runs.csv`); the last signed off all five releases from commit 3de707a and
+rebuilt the final DEFs of 1.0, 1.1 and 2.0 as released. Each release's record in `runs/` gives every figure at every
 corner.
 
 ## Releases
@@ -62,6 +63,7 @@ corner.
 | 1.1 | 0b6190d | a reset of its own for the configuration crossing, as a metal-only change of release 1.0 (`runs/release_1_1.rst`) |
 | 1.2 | b830a25 | scan ports timed on the falling edge of `test_clk`, timing models never optimistic at the board's point, synchronizer failure rates, on the layout of release 1.1 (`runs/release_1_2.rst`) |
 | 2.0 | df2ec5a | the eight-bank derivative `hpf_ct8` with the function of release 1.1 and the interface of release 1.2, in its own outline (`runs/release_2_0.rst`) |
+| 2.1 | 3de707a | the derivative's speed grade `hpf_ct8_1100` at 1.1 GHz from a 110 MHz reference, on the outline and pins of release 2.0 (`runs/release_2_1.rst`) |
 
 ## Use
 
@@ -106,7 +108,9 @@ steps are in [tools/README.rst](tools/README.rst).
   build: the tree builder adds one buffer below every gate copy.
 - The eight-bank proof's parity bad input is still rejected only as a failed
   induction step; its second bad input fails by a trace from reset.
-- CI took 36 minutes beside the clean release run, over the 20 minutes aimed at.
+- CI took 41.6 minutes beside the clean release run, over the 20 minutes aimed
+  at; `make test` runs its parts three at a time, and the three flows through
+  placement run one after another.
 - Hold at FF has 2.55 ps of margin in release 1.2, 9.0 ps in release 2.0 and
   6.2 ps in release 2.1.
 - The timing models are exact at the board's driver and load only; another
