@@ -343,6 +343,13 @@ simulator's run time. Release 2.0's layout is reproduced here from a commit
 later than its release, 3de707a, whose changes to the shared constraints,
 scripts and PLL model leave it as released.
 
+In the same checkout ``make -j3 handoff THREADS=4`` and the rejects of releases
+2.1, 2.0 and 1.2 were started after ``make signoff``. When this record was
+written the hand-off had passed its views check and was still writing the
+hand-off constraints, and the rejects had not started, so the clean checkout's
+views and bad inputs are not part of run ``release-2.1``. Both passed on the
+main build (runs ``g11-handoff`` and ``g11-rejects``).
+
 CI
 --
 
@@ -356,3 +363,14 @@ clone no copy was made, while the main build still had its copies. With the
 copies named by their targets (4676a76) ``.ci/run`` passed in 41.6 minutes
 beside the clean release run (run ``ci-2.1-fixed``), ``make test`` taking about
 26 of them.
+
+Not checked
+-----------
+
+The grade has no designed clock trunk (see *Clock trunk*). No capture patterns
+are generated for it. The DRC deck ran on 99 of the die's 494 windows. The
+PLL's behaviour at 110 MHz rests on the PLL's own data. The failure rates take
+no jitter off the settling time: with the PLL's 20 ps taken off, the block would
+come to about 0.0067 FIT, and with all 30 ps of setup uncertainty to about
+0.012 FIT.
+
