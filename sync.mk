@@ -8,6 +8,7 @@ MTBF_TARGET_FIT := 0.01
 MTBF_SYNCHRONIZERS := characterization/synchronizers.csv
 MTBF_CHARACTERIZATION := characterization/metastability_ss.csv
 MTBF_POINTS := characterization/metastability_points_ss.csv
+MTBF_JITTER := characterization/clock_jitter.csv
 ASAP7_KIT = $(PDK_ROOT)/asap7
 
 .PHONY: mtbf mtbf-settle mtbf-characterize mtbf-rejects
@@ -24,7 +25,8 @@ mtbf-settle:
 
 mtbf: mtbf-settle
 	python3 scripts/sync_mtbf.py --synchronizers $(MTBF_SYNCHRONIZERS) --settle $(MTBF_DIR)/settle_ss.csv \
-	  --characterization $(MTBF_CHARACTERIZATION) --target-fit $(MTBF_TARGET_FIT) --output $(MTBF_DIR)/mtbf.csv
+	  --characterization $(MTBF_CHARACTERIZATION) --jitter $(MTBF_JITTER) --target-fit $(MTBF_TARGET_FIT) \
+	  --output $(MTBF_DIR)/mtbf.csv
 
 # flop cells at SS in the circuit simulator, written back into characterization/
 mtbf-characterize:
@@ -36,4 +38,4 @@ mtbf-characterize:
 	  --points $(MTBF_POINTS) --output $(MTBF_CHARACTERIZATION)
 
 mtbf-rejects: mtbf-settle
-	sh tests/sync_mtbf_rejects.sh $(MTBF_DIR)
+	sh tests/sync_mtbf_rejects.sh $(MTBF_DIR) $(MTBF_SYNCHRONIZERS) $(MTBF_JITTER)

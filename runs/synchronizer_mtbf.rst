@@ -24,6 +24,9 @@ side (460 runs), and a second run gave the same figures. ``mtbf`` took
 The block's synchronizers together fail 4.1e-6 times in 10\ :sup:`9` hours
 (MTBF 2.8e10 years), against the target of 0.01 FIT. Every synchronizer meets
 it alone, and the release of the core reset takes nearly all of the total.
+The check now also takes the jitter of the capture clock off every settling
+time, which gives release 1.1 1.36e-5 FIT and release 2.1 0.0067 FIT
+(`Clock jitter`_).
 
 Method
 ------
@@ -47,7 +50,8 @@ wire and gates to the second stage's D pin, the second stage's setup, and the
 skew between the late launch clock and the early capture clock less their
 common path, as the setup check takes it. A capture clock later than the
 launch would get no credit, but every skew came out against the settling time.
-The script checks that the result equals the setup slack of the path. The characterized clock to QN came out 3.9
+The script checks that the result equals the setup slack of the path, and
+the rate script then takes the capture clock's jitter off it (`Clock jitter`_). The characterized clock to QN came out 3.9
 to 24 ps slower than the timer's, the most where a ring-domain instance drives
 less than the characterized load, and that difference is taken off the
 settling time to give t\ :sub:`r`.
@@ -82,8 +86,8 @@ metastable offset. For data flops the edge with the higher failure rate is
 used for each synchronizer, for every data transition.
 
 The check fails on a missing figure, a fit with R² below 0.995, a residual
-above 15% of τ or fewer than six points, and on a block total of 0.01 FIT or
-more.
+above 15% of τ or fewer than six points, a capture clock without an entry in
+the jitter table, and on a block total of 0.01 FIT or more.
 
 Fits
 ----
@@ -344,20 +348,197 @@ have five core periods to settle and contribute nothing that counts.
    mtbf: block total 4.1e-06 FIT against 0.01 FIT
    mtbf: PASS
 
+Clock jitter
+------------
+
+A synchronizer has one period of its capture clock to settle, and a period
+that jitter shortens takes the same time off its resolution. The check takes
+the period jitter of each capture clock off the settling time before t\ :sub:`r`
+is formed, at the whole peak-to-peak figure, as the setup uncertainty does.
+The figures are read from ``characterization/clock_jitter.csv``, one row a
+clock, and the check prints the figure and its basis for every capture clock.
+
+.. list-table:: Jitter taken off the settling time
+   :header-rows: 1
+
+   * - Clock
+     - Jitter (ps)
+     - Basis
+   * - ``core_clk``
+     - 20
+     - the PLL's period jitter, at most 20 ps peak to peak (specification,
+       *Clocking*), which the 1.1 GHz grade keeps (*Speed grade 1.1 GHz*,
+       *Clocks and constraints*)
+   * - ``ring_clk``
+     - none stated
+     - port clock, for which the specification states no jitter
+   * - ``ref_clk``
+     - none stated
+     - port clock, captures no synchronizer
+   * - ``test_clk``
+     - none stated
+     - port clock, captures no synchronizer
+
+Nothing is taken off the ring-domain synchronizers, because the specification
+states no jitter for ``ring_clk``, and each line of the check's output says so.
+The other 10 ps of the setup uncertainty, for supply noise on the clock tree,
+stay on the settling time.
+
+Every level was run on the routed layout and SS extraction of the main build.
+The settling times were measured once per level with ``make mtbf-settle`` and
+the level's tables and constraints, and the rates were computed on them by the
+rate script of commit f998370 (before) and by the current one (after). Release
+1.0 has no failure-rate rule of its own and was given the table of release 1.1
+without the crossing reset and its answer, which release 1.0 does not have.
+The grade ran with its own constraints and PLL views at 909 ps.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Release, level
+     - Final DEF (SHA-256)
+     - Extraction
+     - Build folder
+   * - 1.0, ``hpf``
+     - ``build/final`` (``eaa6d12aa2dfa8d4...``)
+     - ``build/signoff/hpf``
+     - ``build-mtbf/hpf_1_0``
+   * - 1.1, ``hpf``
+     - ``build/eco_1_1/final`` (``1ecc80dd249a09e5...``)
+     - ``build/signoff/hpf_1_1``
+     - ``build-mtbf/hpf_1_1``
+   * - 1.2, ``hpf``
+     - ``build/eco_1_1/final`` (``1ecc80dd249a09e5...``)
+     - ``build/signoff/hpf_1_2``
+     - ``build-mtbf/hpf_1_2``
+   * - 2.0, ``hpf_ct8``
+     - ``build/ct8/final`` (``a91d4ee70908e185...``)
+     - ``build/signoff/hpf_ct8``
+     - ``build-mtbf/hpf_ct8``
+   * - 2.1, ``hpf_ct8_1100``
+     - ``build/ct8_1100/final`` (``57db9c006ebfc8a6...``)
+     - ``build/signoff/hpf_ct8_1100``
+     - ``build-mtbf/hpf_ct8_1100``
+
+The worst pair of each level is the same before and after.
+
+.. list-table:: Failure rates at SS without and with the clock's jitter
+   :header-rows: 1
+
+   * - Release
+     - Worst pair
+     - Settling time (ps)
+     - t\ :sub:`r` before (ps)
+     - t\ :sub:`r` after (ps)
+     - Pair FIT before
+     - Pair FIT after
+     - Block FIT before
+     - Block FIT after
+   * - 1.0
+     - core reset, release
+     - 903.54
+     - 899.5
+     - 879.5
+     - 4.10e-6
+     - 1.36e-5
+     - 4.10e-6
+     - 1.36e-5
+   * - 1.1
+     - core reset, release
+     - 903.54
+     - 899.5
+     - 879.5
+     - 4.10e-6
+     - 1.36e-5
+     - 4.10e-6
+     - 1.36e-5
+   * - 1.2
+     - core reset, release
+     - 903.54
+     - 899.5
+     - 879.5
+     - 4.10e-6
+     - 1.36e-5
+     - 4.10e-6
+     - 1.36e-5
+   * - 2.0
+     - core reset, assertion
+     - 647.43
+     - 647.4
+     - 627.4
+     - 5.53e-6
+     - 2.89e-5
+     - 9.30e-6
+     - 4.14e-5
+   * - 2.1
+     - core reset, release
+     - 800.73
+     - 797.9
+     - 777.9
+     - 2.02e-3
+     - 6.71e-3
+     - 2.02e-3
+     - 6.71e-3
+
+Taking 20 ps off multiplies each core-domain rate by e\ :sup:`20/τ`, by 3.3
+for the reset flop's release (τ 16.7 ps) and by 5.2 for the scan flop (τ
+12.1 ps). Release 2.0 rises most, because its worst pair is the core reset's
+assertion, whose first stage is a scan flop with 210.5 ps of wire and gates to
+the second. Every level stays under 0.01 FIT. Release 2.1 is
+at 0.0067 FIT, and its releasing pair (64.07 ps clock to QN, 25.33 ps of wire
+and gates, 18.42 ps of setup and 0.46 ps of skew in 909 ps) would reach the
+limit with 6.7 ps less to settle. With the whole 30 ps of setup uncertainty
+taken off, the grade would be at 0.012 FIT.
+
+.. code-block:: text
+
+   mtbf: core_clk jitter 20 ps taken off every settling time (PLL period jitter at most 20 ps peak to peak in Clocking)
+   mtbf: ring_clk jitter none taken off (port clock with no jitter stated in Clocking)
+   mtbf: core_reset_release       settle   800.73 ps  jitter   20 ps  resolve   777.88 ps  tau 16.677 ps  window     5.52 ps    1.7e+07 years    0.00671 FIT
+   mtbf: lock                     settle  4887.28 ps  jitter    none  resolve  4881.16 ps  tau 11.874 ps  window     1.62 ps  2.94e+167 years  3.88e-163 FIT
+   mtbf: block total 0.00671 FIT against 0.01 FIT
+   mtbf: PASS
+
+``make mtbf`` and ``make mtbf-rejects`` were also run through their rules
+with the variables of releases 1.1 and 2.1 (``build-mtbf/make_hpf_1_1`` and
+``build-mtbf/make_hpf_ct8_1100``), and both passed with the figures above.
+
 Rejects
 -------
 
-``tests/sync_mtbf_rejects.sh`` passes the measured inputs and fails each bad
-case for its own reason: 250 ps of settling time for the core's answer
-synchronizer, the scan flop's τ doubled, the reset flop's fit at R² 0.99, and
-the ``LOCK`` synchronizer without a settling time.
+``tests/sync_mtbf_rejects.sh`` takes the level's synchronizer and jitter
+tables, passes the measured inputs and fails each bad case for its own reason:
+250 ps of settling time for the core's answer synchronizer, the scan flop's τ
+doubled, the reset flop's fit at R² 0.99, the ``LOCK`` synchronizer without a
+settling time, and a jitter table without ``ring_clk``. A further case gives
+the core reset's release 780 ps to settle. It must pass with every jitter set
+to zero and fail with the jitter table, so it fails only because of the jitter.
+
+.. list-table:: The case at 780 ps (block FIT)
+   :header-rows: 1
+
+   * - Release
+     - No jitter
+     - With the jitter
+   * - 1.1 and 1.2
+     - 0.00677
+     - 0.0225
+   * - 2.0
+     - 0.00542
+     - 0.0180
+   * - 2.1
+     - 0.00701
+     - 0.0233
+
+Every case was rejected at releases 1.1, 1.2, 2.0 and 2.1. At release 1.0 the
+short answer case passes, because that release has no answer synchronizer.
 
 Not checked
 -----------
 
-Only SS was simulated and timed. The 30 ps of setup uncertainty, 20 ps of it
-the PLL's jitter, is not taken off the settling time. Taken off, it would
-raise the total about sixfold, to about 2.5e-5 FIT. The cells were simulated
+Only SS was simulated and timed. The 10 ps of setup uncertainty for noise on
+the clock tree are not taken off the settling time, and no jitter is taken off
+``ring_clk``, for which the specification states none. The cells were simulated
 at one slew and load each, the worst of their core-domain instances, and the
 ring-domain instances at those figures. Supply noise, device mismatch and aging
 of the metastable offset are not modelled. Both sides of the window are assumed

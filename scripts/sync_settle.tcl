@@ -46,7 +46,8 @@ if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 
 # The settling time takes plain SS delays, so the sign-off margins come off: the 5% derates
-# would count the slow corner twice, and jitter is not part of the figure.
+# would count the slow corner twice, and the clock's jitter is taken off later by the rate script
+# from its own table.
 set_clock_uncertainty 0 [all_clocks]
 unset_timing_derate
 

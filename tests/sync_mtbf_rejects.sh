@@ -1,9 +1,12 @@
 #!/bin/sh
 # The failure-rate check must pass on the measured settling times and the committed characterization,
 # and fail when the crossing-reset answer has 250 ps to settle, when the scan flop's tau is doubled,
-# when a fit is poor and when a synchronizer has no settling time.
+# when a fit is poor, when a synchronizer has no settling time and when a capture clock has no jitter
+# entry. The core reset's release at 780 ps must pass with no jitter and fail with the clock's jitter.
 set -u
 folder=${1:-${BUILD_DIR:-build}/mtbf}
+synchronizers=${2:-characterization/synchronizers.csv}
+jitter=${3:-characterization/clock_jitter.csv}
 settle=$folder/settle_ss.csv
 characterization=characterization/metastability_ss.csv
 work=$folder/rejects
@@ -14,32 +17,48 @@ fi
 mkdir -p "$work"
 awk -f tests/cases/sync_settle_short.awk "$settle" > "$work/settle_short.csv"
 sed -f tests/cases/sync_settle_missing.sed "$settle" > "$work/settle_missing.csv"
+awk -f tests/cases/sync_settle_edge.awk "$settle" > "$work/settle_edge.csv"
 awk -f tests/cases/sync_tau_doubled.awk "$characterization" > "$work/tau_doubled.csv"
 awk -f tests/cases/sync_fit_poor.awk "$characterization" > "$work/fit_poor.csv"
+sed -f tests/cases/sync_jitter_missing.sed "$jitter" > "$work/jitter_missing.csv"
+awk -f tests/cases/sync_jitter_none.awk "$jitter" > "$work/jitter_none.csv"
 
 check() {
-  python3 scripts/sync_mtbf.py --synchronizers characterization/synchronizers.csv --settle "$1" \
-    --characterization "$2" --output "$work/$3.csv" > "$work/$3.log" 2>&1
+  python3 scripts/sync_mtbf.py --synchronizers "$synchronizers" --settle "$1" \
+    --characterization "$2" --jitter "$3" --output "$work/$4.csv" > "$work/$4.log" 2>&1
 }
 
 status=0
-if check "$settle" "$characterization" measured; then
+if check "$settle" "$characterization" "$jitter" measured; then
   echo "failure rates pass on the measured layout"
 else
   echo "failure rates fail on the measured layout, so the rejects below prove nothing"
   status=1
 fi
-for case in settle_short:over tau_doubled:over fit_poor:poor settle_missing:missing; do
+
+# the edge case counts only if it passes without the jitter
+if check "$work/settle_edge.csv" "$characterization" "$work/jitter_none.csv" settle_edge_unjittered; then
+  echo "failure rates pass settle_edge with no jitter: $(grep -m1 'block total' "$work/settle_edge_unjittered.log" | sed 's/^mtbf: //')"
+else
+  echo "failure rates fail settle_edge with no jitter, so its reject below proves nothing"
+  cat "$work/settle_edge_unjittered.log"
+  status=1
+fi
+
+for case in settle_short:over settle_edge:over tau_doubled:over fit_poor:poor settle_missing:missing \
+  jitter_missing:entry; do
   name=${case%%:*}
   expected=${case#*:}
   case $name in
-    settle_*) inputs="$work/$name.csv $characterization" ;;
-    *) inputs="$settle $work/$name.csv" ;;
+    settle_*) inputs="$work/$name.csv $characterization $jitter" ;;
+    jitter_*) inputs="$settle $characterization $work/$name.csv" ;;
+    *) inputs="$settle $work/$name.csv $jitter" ;;
   esac
   pattern=$(case $expected in
     over) echo "over the target" ;;
     poor) echo "poor fit" ;;
     missing) echo "no settling time" ;;
+    entry) echo "no entry" ;;
   esac)
   if check $inputs "$name"; then
     echo "failure rates passed $name"

@@ -1,0 +1,2 @@
+# drops the jitter entry of ring_clk
+/^ring_clk,/d
