@@ -172,4 +172,5 @@ include ct8_test.mk
 include ct8_checks.mk
 include ct8_pictures.mk
 include ct8_1100.mk
+include ct8_lp.mk
 include power.mk
