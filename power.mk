@@ -28,3 +28,18 @@ ir-estimate-ct8: $(IR_ESTIMATE_REFERENCE_DB)
 ir-estimate-rejects: $(IR_ESTIMATE_DB) $(IR_ESTIMATE_BUMPS) $(IR_ESTIMATE_REFERENCE_DB)
 	IR_ESTIMATE_LEFS='$(IR_ESTIMATE_LEFS)' IR_ESTIMATE_LIMITS=$(IR_ESTIMATE_LIMITS) tests/ir_estimate_rejects.sh $(IR_ESTIMATE_DB) $(IR_ESTIMATE_BUMPS) \
 	  $(IR_ESTIMATE_REFERENCE) $(IR_ESTIMATE_REFERENCE_DB) $(BUILD_DIR)/checks/ir_estimate_rejects
+
+# split of a sign-off power run into groups of cells
+# The run's files are not prerequisites, because make must never start a sign-off run to renew them.
+POWER_RUN := build/signoff/hpf_ct8
+POWER_LIMITS := signoff/hpf_ct8.limits.toml
+POWER_DEF := build/ct8/final/hpf.def
+POWER_BREAKDOWN_OUT := $(BUILD_DIR)/power_breakdown
+
+.PHONY: power-breakdown power-breakdown-rejects
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --limits $(POWER_LIMITS) --layout $(POWER_DEF) --out $(POWER_BREAKDOWN_OUT)
+
+power-breakdown-rejects:
+	tests/power_breakdown_rejects.sh $(POWER_RUN) $(POWER_LIMITS) $(POWER_DEF) $(BUILD_DIR)/checks/power_breakdown_rejects
