@@ -1238,15 +1238,22 @@ one. Each synchronizer fails at the rate
 
 and the block's rate is their sum. The resolution time t\ :sub:`r` is the
 capture period less the first stage's clock to output, the wire and gates to
-the second stage, the second stage's setup and the skew between the two
-stages, counted only against the settling time. It is measured at SS on the
-final layout with its extracted parasitics, without derates or uncertainty.
-The time constant τ and the window T\ :sub:`w` of each first-stage cell are
-simulated with the kit's transistor netlists and device models at SS (0.63 V,
-100 C). For the asynchronous-reset flops of the reset synchronizers they
-concern the release of the reset. The assertion of each reset is taken through
-the plain flops of its synchronizer (`Reset synchronizer`_), so their pair is
-counted as a synchronizer too.
+the second stage, the second stage's setup, the skew between the two stages,
+counted only against the settling time, and the period jitter of the capture
+clock. The settling time is measured at SS on the final layout with its
+extracted parasitics, without derates or uncertainty, and the jitter is then
+taken off it at its whole peak-to-peak figure. For ``core_clk`` it is the
+PLL's 20 ps of `Clocking`_, at both speed grades. The specification states no
+jitter for ``ring_clk``, so none is taken off the ring-domain synchronizers,
+and ``ref_clk`` and ``test_clk`` capture none. The figures are read from
+``characterization/clock_jitter.csv``, and a capture clock without an entry
+fails the check. The 10 ps of the setup uncertainty for noise on the clock
+tree are not taken off. The time constant τ and the window T\ :sub:`w` of each
+first-stage cell are simulated with the kit's transistor netlists and device
+models at SS (0.63 V, 100 C). For the asynchronous-reset flops of the reset
+synchronizers they concern the release of the reset. The assertion of each
+reset is taken through the plain flops of its synchronizer (`Reset
+synchronizer`_), so their pair is counted as a synchronizer too.
 
 .. list-table:: Worst event rates at the synchronizer inputs
    :header-rows: 1
