@@ -12,6 +12,7 @@ layout_at = FINAL_NETLIST=$(1)/final/hpf.v FINAL_DEF=$(1)/final/hpf.def FINAL_GD
             ORFS_WORK=$(abspath $(1))/orfs ORFS_RESULTS=$(abspath $(1))/orfs/results/asap7/hpf/$(2) \
             SIGNOFF_DIR=$(3) CHECKS_DIR=$(1)/checks VIEWS_DIR=$(1)/views MODEL_DIR=$(1)/models \
             ANALOG_IR_REPORT=$(1)/checks/analog_supply_ir.rst
+CLOCK_MEMORY_GATES :=
 CLOCK_CHECKS := $(foreach corner,SS TT FF,clock-check-func-$(corner)) $(foreach corner,SS FF,clock-check-shift-$(corner))
 
 .PHONY: own-checks own-checks-rejects scan-shift reset-x vt-share clock-check $(CLOCK_CHECKS) analog-ir check-routed
@@ -53,6 +54,7 @@ $(CLOCK_CHECKS): clock-check-%:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) SHIFT_SDC=$(SHIFT_SDC) CLOCK_DEF=$(SIGNOFF_DIR)/layout/final.def \
+	  CLOCK_MEMORY_GATES=$(CLOCK_MEMORY_GATES) \
 	  CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 	  openroad -no_init -threads 1 -exit scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks_$*.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|INFO|clocks|  )' $(CHECKS_DIR)/clocks_$*.log || tail -5 $(CHECKS_DIR)/clocks_$*.log; \
@@ -138,7 +140,8 @@ own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-mode
 # the whole sign-off of release 1.0 from a clean build and its own checks, then the same for
 # release 1.1 on its metal-only change (eco.mk), for release 1.2 on the same layout under its
 # own constraints (rel12.mk), for the eight-bank derivative of release 2.0 on its own layout
-# (ct8.mk) and for its 1.1 GHz grade of release 2.1 (ct8_1100.mk); a failure of any fails the target
+# (ct8.mk), for its 1.1 GHz grade of release 2.1 (ct8_1100.mk) and for its power-recovered level of
+# release 2.2 (ct8_lp.mk); a failure of any fails the target
 .PHONY: signoff
 
 signoff: $(FINAL_GDS)
@@ -154,6 +157,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory signoff-ct8 || status=1; \
 	echo "signoff: release 2.1 from $$(date -u +%T)"; \
 	$(MAKE) --no-print-directory signoff-ct8-1100 || status=1; \
+	echo "signoff: release 2.2 from $$(date -u +%T)"; \
+	$(MAKE) --no-print-directory signoff-ct8-lp || status=1; \
 	echo "signoff: done at $$(date -u +%T)"; \
 	exit $$status
 

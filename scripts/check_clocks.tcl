@@ -326,6 +326,34 @@ result core_tree_other_loads [llength $strays] 0 [expr {[llength $strays] == 0}]
 foreach stray [lrange $strays 0 9] {
   puts "      [get_full_name $stray]"
 }
+
+# memory clock gates
+# A level that gates its memories must drive every macro clock pin from a
+# gate of its own, so each pin is listed with its gate and arrival.
+if {[info exists ::env(CLOCK_MEMORY_GATES)] && $::env(CLOCK_MEMORY_GATES)} {
+  set gated {}
+  set ungated {}
+  foreach entry $core_entries {
+    set sink [lindex $entry 0]
+    if {![string match fake* [get_property [get_cells -of_objects $sink] ref_name]]} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]]
+    set loads [llength [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == input"]]
+    set arrival [expr {[get_property $sink arrival_max_rise] - $reference_arrival}]
+    set line [format "%s behind %s (%s), %.1f ps" [get_full_name $sink] [get_full_name $driver] [get_property $driver ref_name] $arrival]
+    if {[string match ICG* [get_property $driver ref_name]] && $loads == 1} {
+      lappend gated $line
+    } else {
+      lappend ungated $line
+    }
+  }
+  result memory_clock_pins_behind_own_gate "[llength $gated] of $sram_clocks" "all" \
+    [expr {[llength $ungated] == 0 && [llength $gated] == $sram_clocks && $sram_clocks > 0}]
+  foreach line [concat $ungated $gated] {
+    puts "      $line"
+  }
+}
 result ring_tree_sinks_clocked "[expr {[llength $ring_entries] - $ring_unclocked}] of [llength $ring_entries]" "all" [expr {$ring_unclocked == 0 && [llength $ring_entries] > 0}]
 
 if {$unclocked == 0 && [llength $sinks] > 0} {
