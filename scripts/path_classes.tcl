@@ -43,8 +43,9 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# classes, first match wins
+# classes, first match wins; gates are the clock gate enables
 set classes {
+  gates   {/ENA$}
   bus     {^(u_rbus_s|rbus_)}
   ports   {^$}
   fanout  {^u_core\.(request_page_q|bloom_page_q|ct_page_q|ct_fan_page_q|ct_set_q|ct_tag_q|ct_request_q)}
@@ -68,8 +69,14 @@ foreach path $paths {
     if {$name eq "other"} {
       break
     }
-    if {$name eq "ports" ? ([llength [get_ports -quiet [list $start $end]]] > 0) \
-        : ([regexp $pattern $start] || [regexp $pattern $end])} {
+    if {$name eq "gates"} {
+      set matched [regexp $pattern [get_full_name [get_property $path endpoint]]]
+    } elseif {$name eq "ports"} {
+      set matched [expr {[llength [get_ports -quiet [list $start $end]]] > 0}]
+    } else {
+      set matched [expr {[regexp $pattern $start] || [regexp $pattern $end]}]
+    }
+    if {$matched} {
       set class $name
       break
     }
