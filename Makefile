@@ -47,19 +47,20 @@ picture: doc/hpf_layout.png runs/hpf_routed.png
 
 # function of release 1.0, of release 1.1 on its patched copy, the lock and design of release 1.2,
 # whose function is that of release 1.1, the crossing's proofs, and the function and proofs of the
-# eight-bank derivative (ct8_test.mk) and of its 1.1 GHz grade (ct8_1100.mk)
+# eight-bank derivative (ct8_test.mk), of its 1.1 GHz grade (ct8_1100.mk) and of its power-recovered
+# level (ct8_lp.mk), and the clock muxes in test mode on the latter's copy (clock_mux.mk)
 # The parts run side by side, each into a log of its own in $(TEST_LOG_DIR), and a part that fails
 # shows the end of its log. The sources are copied first, and the parts take the copies as they are,
 # so that no two of them write the same copy. The copies are named by their targets here, because
 # their files are defined in the makefiles included below.
-TEST_PARTS := test-1.0 test-1.1 test-1.2 formal-crossing test-ct8 test-ct8-1100
+TEST_PARTS := test-1.0 test-1.1 test-1.2 formal-crossing test-ct8 test-ct8-1100 test-ct8-lp test-clock-mux test-clock-mux-rejects
 TEST_JOBS := 3
 TEST_LOG_DIR := $(BUILD_DIR)/test
-TEST_SOURCES = $(ECO11_DESIGN) $(CT8_DESIGN) $(G11_DESIGN)
+TEST_SOURCES = $(ECO11_DESIGN) $(CT8_DESIGN) $(G11_DESIGN) $(LP_DESIGN)
 
 .PHONY: test test-1.0 test-1.1 test-1.2 $(addprefix test-log-,$(TEST_PARTS))
 
-test: eco-sources ct8-sources ct8-1100-sources
+test: eco-sources ct8-sources ct8-1100-sources ct8-lp-sources
 	rm -rf $(TEST_LOG_DIR)
 	mkdir -p $(TEST_LOG_DIR)
 	status=0; \
@@ -103,8 +104,8 @@ views: $(VIEWS)
 # the views of the current releases and their checks: abstract and models, models against the
 # flat timing, constraints; those of release 1.2 (rel12.mk), whose abstract must equal that of
 # release 1.0, those of the eight-bank derivative of release 2.0 (ct8.mk) and those of its 1.1 GHz
-# grade of release 2.1 (ct8_1100.mk)
-handoff: handoff-rel12 handoff-ct8 handoff-ct8-1100
+# grade of release 2.1 (ct8_1100.mk) and those of its power-recovered level of release 2.2 (ct8_lp.mk)
+handoff: handoff-rel12 handoff-ct8 handoff-ct8-1100 handoff-ct8-lp
 
 # the views of release 1.0 in build/views and their checks, as the current scripts write them
 .PHONY: handoff-1.0
@@ -173,4 +174,5 @@ include ct8_checks.mk
 include ct8_pictures.mk
 include ct8_1100.mk
 include ct8_lp.mk
+include clock_mux.mk
 include power.mk

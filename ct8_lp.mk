@@ -91,7 +91,17 @@ own-checks-ct8-lp: $(LP_FLOPS)
 	$(MAKE) --no-print-directory ir-estimate-ct8-lp || status=1; \
 	$(MAKE) --no-print-directory ct8-lp LP_TARGET=own-checks LP_EXTRA="$(LP_LAYOUT)" || status=1; \
 	$(MAKE) --no-print-directory mtbf-ct8-lp || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-ct8-lp || status=1; \
 	exit $$status
+
+# the sign-off run's power by group, against release 2.0's in its own sign-off run
+LP_POWER = POWER_RUN=$(LP_SIGNOFF_DIR) POWER_LIMITS=signoff/hpf_ct8_lp.limits.toml POWER_DEF=$(LP_DIR)/final/hpf.def
+
+.PHONY: power-breakdown-ct8-lp
+power-breakdown-ct8-lp:
+	$(MAKE) --no-print-directory power-breakdown $(LP_POWER) POWER_BREAKDOWN_OUT=$(LP_DIR)/power
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(CT8_SIGNOFF_DIR) POWER_LIMITS=signoff/hpf_ct8.limits.toml \
+	  POWER_DEF=$(CT8_DIR)/final/hpf.def POWER_BREAKDOWN_OUT=$(LP_DIR)/power/release_2_0
 
 # floorplan, scan and synchronizer placement targets, read from the placed DEF
 check-floorplan-ct8-lp:
@@ -126,6 +136,7 @@ own-checks-ct8-lp-rejects: $(LP_DESIGN)
 	  LP_EXTRA='IR_ESTIMATE_LIMITS=signoff/hpf_ct8_lp.limits.toml' || status=1; \
 	$(MAKE) --no-print-directory ct8-lp LP_TARGET=check-model-rejects LP_EXTRA="$(LP_LAYOUT)" || status=1; \
 	tests/check_clocks_memory_rejects.sh $(LP_SIGNOFF_DIR) $(LP_DIR)/checks/rejects || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-rejects $(LP_POWER) BUILD_DIR=$(LP_DIR) || status=1; \
 	$(MAKE) --no-print-directory mtbf-rejects $(LP_TIMING_ENV) MTBF_DIR=$(LP_DIR)/mtbf MTBF_DEF=$(LP_DIR)/final/hpf.def \
 	  MTBF_SPEF=$(LP_SIGNOFF_DIR)/parasitics/SS.spef MTBF_SYNCHRONIZERS=$(LP_SYNCHRONIZERS) || status=1; \
 	exit $$status
