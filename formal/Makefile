@@ -3,20 +3,22 @@ BUILD_DIR ?= ../build/formal
 
 # bank units, read from BANK_RTL (the released RTL unless a copy is named, such as a derivative's)
 BANK_RTL ?= ../rtl
-COMMON := $(BANK_RTL)/hpf_pkg.sv $(BANK_RTL)/hpf_sram_sp.sv
+COMMON := $(BANK_RTL)/hpf_pkg.sv $(BANK_RTL)/hpf_clock_gate.sv $(BANK_RTL)/hpf_sram_sp.sv clock_gate_pass.sv
 BLOOM_FILES := bloom_bank.sby $(COMMON) $(BANK_RTL)/hpf_bloom_bank.sv fakeram_256x64.sv hpf_bloom_bank_formal.sv
 CT_FILES := ct_bank.sby $(COMMON) $(BANK_RTL)/hpf_ct_bank.sv fakeram_256x128.sv hpf_ct_bank_formal.sv
 
 PROOFS := bloom_bank_clear ct_bank_halving ct_bank_eviction
 COVERS := bloom_bank_cover ct_bank_cover
 
-.PHONY: all prove cover ct-bank clean
+.PHONY: all prove cover ct-bank bloom-bank clean
 
 all: prove cover
 
 prove: $(PROOFS:%=$(BUILD_DIR)/%/PASS)
 
 cover: $(COVERS:%=$(BUILD_DIR)/%/PASS)
+
+bloom-bank: $(addsuffix /PASS,$(addprefix $(BUILD_DIR)/,$(filter bloom_bank_%,$(PROOFS) $(COVERS))))
 
 # the counter-table bank alone, the unit whose tag width and set layout follow the bank count
 ct-bank: $(addsuffix /PASS,$(addprefix $(BUILD_DIR)/,$(filter ct_bank_%,$(PROOFS) $(COVERS))))
@@ -93,6 +95,32 @@ $(BUILD_DIR)/crossing_release_1_0_%/FAIL: $(CROSSING_FILES) $(CROSSING_MODULES:%
 
 crossing-fault-%: crossing_fault_%.sed $(CROSSING_FILES) $(CROSSING_MODULES:%=$(CROSSING_RTL)/%)
 	SBY=$(SBY) ./crossing_fault.sh $(CROSSING_RTL) $(BUILD_DIR)/crossing_fault_$* crossing_fault_$*.sed $(CROSSING_CATCH_$*)
+
+# memory clock gates on a gated copy, against the ungated wrappers of rtl/ (release 2.0's)
+GATE_RTL ?= $(abspath $(BUILD_DIR)/../ct8_lp/src/rtl)
+GATE_REFERENCE := $(BUILD_DIR)/memory_gate_reference
+GATE_FILES := memory_gate.sby memory_gate_formal.sv crossing_models.v fakeram_256x128.sv fakeram_256x64.sv \
+              fakeregfile_32x46.sv $(addprefix $(GATE_RTL)/,hpf_clock_gate.sv hpf_sram_sp.sv hpf_sram_2p.sv) \
+              $(GATE_REFERENCE)/hpf_sram_sp_ungated.sv $(GATE_REFERENCE)/hpf_sram_2p_ungated.sv
+GATE_TASKS := $(foreach memory,sp128 sp64 regfile,$(memory)_edges $(memory)_data $(memory)_cover)
+
+.PHONY: memory-gates
+
+memory-gates: $(GATE_TASKS:%=$(BUILD_DIR)/memory_gate_%/PASS)
+
+# the ungated wrappers are renamed so that both can be read into one design
+$(GATE_REFERENCE)/%_ungated.sv: $(RELEASE_RTL)/%.sv
+	@mkdir -p $(@D)
+	sed 's/^module $* /module $*_ungated /' $< > $@
+	@grep -q '^module $*_ungated ' $@ || { echo "$<: no module $* to rename"; rm -f $@; exit 1; }
+
+$(BUILD_DIR)/memory_gate_%/PASS: $(GATE_FILES)
+	GATE_RTL=$(abspath $(GATE_RTL)) UNGATED_RTL=$(abspath $(GATE_REFERENCE)) $(SBY) -f -d $(@D) memory_gate.sby $*
+
+$(BUILD_DIR)/memory_gate_%/FAIL: $(GATE_FILES)
+	GATE_RTL=$(abspath $(GATE_RTL)) UNGATED_RTL=$(abspath $(GATE_REFERENCE)) $(SBY) -f -d $(@D) memory_gate.sby $* \
+	  > /dev/null || true
+	@test -f $@ || { echo "memory_gate_$*: must fail, ended $$(cat $(@D)/status 2>/dev/null)"; exit 1; }
 
 clean:
 	rm -rf $(BUILD_DIR)

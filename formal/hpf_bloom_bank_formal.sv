@@ -10,7 +10,14 @@ module hpf_bloom_bank_formal
 
   logic hit;
 
+  // scan_en is held low because the function is proven outside shift. The wildcard leaves a copy
+  // without the port, such as release 2.0, as it was.
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   hpf_bloom_bank dut (
+    .*,
     .clk(clk),
     .rst(rst),
     .req_valid(req_valid),

@@ -71,7 +71,14 @@ module hpf_ct_bank_formal
   logic [1:0] protect_way_q;
   logic [TAG_BITS-1:0] protect_tag_q;
 
+  // scan_en is held low because the function is proven outside shift. The wildcard leaves a copy
+  // without the port, such as release 2.0, as it was.
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   hpf_ct_bank dut (
+    .*,
     .clk(clk),
     .rst(rst),
     .req_valid(req_valid),
