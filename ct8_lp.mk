@@ -162,3 +162,35 @@ test-ct8-lp: $(LP_DESIGN)
 ci-flow-ct8-lp: $(LP_DESIGN)
 	$(MAKE) --no-print-directory ct8-lp LP_TARGET=place
 	$(MAKE) --no-print-directory check-floorplan-ct8-lp check-floorplan-ct8-lp-rejects
+
+# proofs of the level on its copy, side by side in about five minutes
+# The bank units are proved with scan_en low and a clock gate model that passes every edge, and the
+# memory gates are proved against the ungated wrappers of rtl/, so that the two together cover the
+# gated banks. Each part runs with its bad inputs, and -k lets every part end before the target fails.
+LP_FORMAL_DIR := $(BUILD_DIR)/formal_ct8_lp
+LP_FORMAL = $(MAKE) --no-print-directory -C formal BUILD_DIR=$(abspath $(LP_FORMAL_DIR))
+LP_RTL = $(abspath $(LP_SRC))/rtl
+LP_FORMAL_PARTS := ct-bank bloom-bank crossing memory-gates ct-bank-rejects memory-gates-rejects
+
+.PHONY: formal-ct8-lp $(LP_FORMAL_PARTS:%=formal-ct8-lp-%)
+
+formal-ct8-lp: $(LP_DESIGN)
+	$(MAKE) --no-print-directory -k -j6 $(LP_FORMAL_PARTS:%=formal-ct8-lp-%)
+
+formal-ct8-lp-ct-bank: $(LP_DESIGN)
+	$(LP_FORMAL) -j1 BANK_RTL=$(LP_RTL) ct-bank
+
+formal-ct8-lp-bloom-bank: $(LP_DESIGN)
+	$(LP_FORMAL) -j1 BANK_RTL=$(LP_RTL) bloom-bank
+
+formal-ct8-lp-crossing: $(LP_DESIGN)
+	$(LP_FORMAL) -j4 CROSSING_RTL=$(LP_RTL) crossing crossing-bound crossing-faults
+
+formal-ct8-lp-memory-gates: $(LP_DESIGN)
+	$(LP_FORMAL) -j4 GATE_RTL=$(LP_RTL) memory-gates
+
+formal-ct8-lp-ct-bank-rejects: $(LP_DESIGN)
+	tests/formal_ct8_rejects.sh $(LP_SRC)/rtl $(LP_FORMAL_DIR)/rejects/ct_bank
+
+formal-ct8-lp-memory-gates-rejects: $(LP_DESIGN)
+	tests/formal_memory_gate_rejects.sh $(LP_SRC)/rtl $(LP_FORMAL_DIR)/rejects/memory_gate
