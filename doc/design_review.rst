@@ -932,3 +932,78 @@ its records or checks.
        failure with a trace.
      - ``make formal-ct8``: FAIL at step 263 with a trace; the rejects script
        fails on a pass or an undecided run.
+
+Power recovery of the eight-bank derivative
+-------------------------------------------
+
+The plan of release 2.2 was read against the requirements, the flow's
+clock-tree hooks, the memory wrappers, the macros' Liberty views and the
+records of releases 2.0 and 2.1, and the release 2.1 record was read again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The memory gates cannot pass the shared clock-tree hooks, which drive
+       every macro pin from a leaf buffer copy through no gate, and changing
+       those hooks would move the released layouts.
+     - high
+     - The level has hooks of its own (``flow/cts_ct8_lp.tcl``,
+       ``flow/post_cts_ct8_lp.tcl``) in its own flow configuration, in which
+       each memory gate stands where the buffer copy stood. The shared hooks
+       are unchanged.
+     - ``lp-record``: the level's clock check lists 18 of 18 macro clock
+       pins behind their own gates; ``release-2.2``: final DEFs of 1.0, 1.1,
+       2.0 and 2.1 as released.
+   * - P-2
+     - Higher register gates move the port register offset that the chip
+       matches within 30 ps.
+     - high
+     - The level holds the offset within 5 ps of release 2.0's at each
+       corner, read from its timing models, with every port register within
+       the sign-off's bound of the mean.
+     - ``lp-handoff``: the level's timing models; ``lp-record``: clocks check.
+   * - P-3
+     - Nothing bars the power goal: the power check records the figure only.
+     - high
+     - The level's locked limits add a goal of at most 76.0 mW on
+       ``power_mw``.
+     - ``lp-record``: goals check, 64.956 mW (at most 76).
+   * - P-4
+     - Gates closed in shift would contradict the clock-gate wrapper and the
+       shift constraints.
+     - medium
+     - The memory gates keep SE on ``scan_en``, and the specification says
+       that the memories' contents are undefined after shift and what the
+       core reset clears.
+     - ``lp-record``: scan-shift check and the bench's core-reset runs;
+       ``make formal-ct8-lp``: every edge passes while ``scan_en`` is high.
+   * - R7-1
+     - The failure rates took no jitter off the settling time, so release
+       2.1's 0.0020 FIT was about 0.0067 FIT with the PLL's jitter.
+     - medium
+     - The failure-rate check takes each capture clock's stated jitter off
+       the settling time at every level (20 ps on ``core_clk``, none stated
+       for ``ring_clk``), and a capture clock without an entry fails it.
+     - ``mtbf-jitter``: 1.0 to 1.2 1.36e-5 FIT, 2.0 4.1e-5 FIT, 2.1
+       0.0067 FIT; its bad input passes without the jitter and fails with it.
+   * - R7-2
+     - The README had grown to about 10.7 KB with an open list of about
+       twenty items, some twice.
+     - low
+     - The README keeps one targets table and a short open list, and every
+       open item is in the open items record with its run.
+     - The README and *Open items*.
+   * - R7-3
+     - The clean checkout of release 2.1 did not finish its hand-off and
+       rejects before the record was written.
+     - medium
+     - The clean checkout of release 2.2 runs every level's hand-off and
+       rejects as soon as that level is signed off, and counts them.
+     - ``release-2.2``.

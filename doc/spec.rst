@@ -2215,6 +2215,150 @@ the keep-out) and is kept for later changes, since logic placed there would sit
 far from the bank units it serves. The grade does not need it, because every
 channel and region density stays within its bounds at 909 ps.
 
+Power recovery
+--------------
+
+Release 2.2 is the derivative ``hpf_ct8`` at 1.0 GHz with its power in the
+workload cut by at least a fifth, for a chip whose power budget has tightened.
+Its sign-off level ``hpf_ct8_lp`` keeps the outline, pin positions, macro
+places, power grid and spare groups of `Eight-bank derivative`_, and the ports,
+registers, modes, clocks, constraints, port budgets and PLL views of release
+2.0. Its limits are those of ``hpf_ct8`` with one goal more: at most 76.0 mW in
+the sign-off power check, which runs the bench's ``workload`` (one sampled
+page every two cycles) on the routed netlist in functional mode at TT. Release
+2.0 draws 95.5 mW there.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin draws 1.345 pJ on each edge in the macros' Liberty views,
+whether or not the chip enable is high, which is 2.69 mW a pin at 1.0 GHz. The
+16 single-port memories and the FIFO's two clock pins, which share one net in
+release 2.0, take half of release 2.0's power. The macro powers of the drop
+analysis and the leakage do not move with activity. ``make
+power-breakdown-ct8-lp`` splits a sign-off power run into the groups below
+(``scripts/power_breakdown.py``) and fails when they do not add up to the run's
+total. The macro clock pins are the 18 memory pins and the PLL's reference
+input.
+
+.. list-table:: Power in the workload by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 2.2
+   * - macro clock pins
+     - 48.41
+     - 17.83
+   * - other macro pins
+     - 0.19
+     - 0.19
+   * - clock tree, buffers and gates
+     - 4.34
+     - 4.18
+   * - of which memory clock gates
+     - none
+     - 0.13
+   * - registers
+     - 12.45
+     - 12.52
+   * - other logic
+     - 5.56
+     - 5.71
+   * - leakage
+     - 2.24
+     - 2.24
+   * - constant macro loads
+     - 22.30
+     - 22.30
+   * - total
+     - 95.48
+     - 64.96
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every memory clock pin is driven by a clock gate of its own, the project's
+wrapper ``hpf_clock_gate`` with SE on ``scan_en``, in the memory wrappers
+(``eco/ct8_lp/memory_gates.patch``). The gate latches its enable while the
+clock is low, so the macro sees exactly the edges on which its enable is high
+and holds its read data over the others, as it does on an edge without chip
+enable.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate
+     - Enable
+     - Edges open in the workload
+   * - ``u_bloom_s*_b[*]`` ``clk``
+     - ``u_sram.u_clock_gate``
+     - ``ce``, the bank's registered chip enable
+     - 73.7%
+   * - ``u_ct_b[*]`` ``clk``
+     - ``u_sram.u_clock_gate``
+     - ``ce``, the bank's registered chip enable
+     - 8.7 to 10.7%
+   * - ``u_promo_fifo`` ``wclk``
+     - ``u_write_gate``
+     - ``wen``, the collection register's valid
+     - 0.2%
+   * - ``u_promo_fifo`` ``rclk``
+     - ``u_read_gate``
+     - ``ren``, the read of the FIFO's head
+     - 0.2%
+
+Every Bloom bank is read by every sampled page and written where the page's
+bit was clear. A counter-table bank is read by every page that maps to it,
+because the survivor bit arrives with the read data, and written back on a
+survivor or a stale set. ``ren`` is combinational from ``promo_ready``, so the
+read gate's enable is timed from the port. At 1.0 GHz that path keeps 228.6 ps
+of setup at SS on the routed layout, so the read gate opens on the read itself
+and needs no registered cover.
+
+The gates are placed by the level's own clock-tree hooks
+(``flow/cts_ct8_lp.tcl`` and ``flow/post_cts_ct8_lp.tcl``), since the shared
+hooks drive every macro pin from a copy of a leaf buffer through no gate and
+serve releases 1.0 to 2.1. Before the tree is built each memory gate leaves its
+clock net and its macro pin leaves the gate, so that the tree builder balances
+neither. Once the tree stands, each gate is driven from the input of the leaf
+buffer of the free tree nearest its macro pin, stands beside the pin where the
+buffer copy stood, and takes the drive of that buffer (``ICGx5p33DC`` for a
+``BUFx6f``, ``ICGx8DC`` for a ``BUFx8`` or larger), so the macro clock arrives
+as it did through the copy and the memories' inputs keep their hold margin. The
+level's clock check lists every macro clock pin behind its gate and fails a pin
+that is not the only load of a clock gate.
+
+In scan shift ``scan_en`` opens every memory gate, so the memories take every
+``test_clk`` edge with scan data on their enables, as in release 2.0, and the
+shift constraints keep every gated clock running. The memories' contents are
+undefined after shift. The core reset clears what the function needs: the
+counter table by its initial pass (`Initial pass`_), the Bloom words by their
+clear bits (`Bloom clear bits`_), and the FIFO by its pointers.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 2.1 each register clock gate is copied down to clusters of
+32 registers, so that every copy is the last cell but one before its registers
+and most of the tree runs on every edge. In release 2.2 each of the six gates
+(the two bus stations', the crossing's configuration and statistics gates in
+both domains) stays one cell at the middle of its registers, with a tree of its
+own below it, which the tree builder balances against the free branches. The
+gates then stand 152 ps above the last register in the tree, against 95 ps in
+release 2.0, and the clock tree has 24 gates instead of 62. The port register
+offset that the DRAM controller's tree matches holds within 5 ps of release
+2.0's at every corner (see :doc:`integration`).
+
+Cell sizing
+~~~~~~~~~~~
+
+The level meets its power goal with 11 mW to spare by the gates alone, so no
+cell is downsized or moved to a higher threshold. The margins of release 2.0
+hold: setup at func SS of at least +50 ps, in shift of at least +25 ps, and
+hold of at least +5 ps beyond the 8 ps uncertainty at every corner.
+
 Size
 ----
 

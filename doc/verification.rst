@@ -775,6 +775,69 @@ cycle from the plan. It now times them from a running sum of half periods,
 which leaves the edges of every earlier release where they were, and every run
 passes.
 
+Power-recovered derivative
+--------------------------
+
+Release 2.2 (``hpf_ct8_lp``) changes only the memory wrappers of release 2.0,
+which clock each macro through a gate on its enable. The bench runs unchanged.
+``make test-ct8-lp`` runs the sign-off command's lock, design, bench, coverage,
+mutant and fault checks on the level's copy, and ``make formal-ct8-lp`` the
+proofs of release 2.0 on that copy with the gating proof below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0
+     - Release 2.2
+   * - bench runs, on the RTL and both netlists
+     - 12 of 12
+     - 12 of 12
+   * - cycles per sampled page, request to promotion notice
+     - 2.0, 14
+     - 2.0, 14
+   * - lines, branches
+     - 521 of 521, 234 of 234
+     - 521 of 521, 234 of 234
+   * - mutants, all modules and control logic
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - deliberate fault
+     - caught by ``ring_clock_stop``
+     - caught by ``ring_clock_stop``
+
+The mutant draw follows the design, so the level draws other mutants than
+release 2.0. The one survivor holds the ring clock mux's select inverter at 0
+(``u_ring_clock_mux.u_select_inv`` pin A), so in test mode the ring tree would
+take ``test_clk`` or ``ring_clk``. The bench never runs test mode, so it
+cannot see it. ``make test-clock-mux`` (``tests/clock_mux_tb.sv``) runs the top
+level with the PLL, ``ring_clk`` and ``test_clk`` at unlike rates and asserts at
+14,000 samples that each tree clock is ``test_clk`` in test mode and its
+functional clock otherwise. Its two bad inputs, each clock mux's inverter held
+as the mutant holds it, fail with 763 and 751 misses of 3,000 test-mode
+samples (``make test-clock-mux-rejects``). The sign-off command still counts
+the mutant as a survivor, because its bench cannot read the tree clocks.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The gating proof (``formal/memory_gate.sby``) takes both memory wrappers of the
+level with the macros' models and the clock gate's latch model, with ``clk``
+toggling every step and every other input free. It proves that each gated
+clock rises on exactly the rising edges of ``clk`` at which its enable
+(``ce``, or ``wen`` and ``ren`` of the FIFO) is high while ``scan_en`` is low,
+and on every edge while ``scan_en`` is high. It also proves that the gated
+wrapper and release 2.0's ungated one, from the same inputs and memory
+contents, return equal read data on every cycle, so a macro with no edge holds
+its data as one with an edge and no chip enable does. Its bad input makes each
+gate's enable a register of the chip enable, one cycle late, and every task
+fails at the first edge with a trace (``tests/formal_memory_gate_rejects.sh``).
+The bank proofs of release 2.0 take a clock gate model that passes every edge,
+with ``scan_en`` held at 0, since their one step per cycle has no low phase for
+the latch. That ``hpf_core`` wires ``scan_en`` to every bank and to the FIFO is
+not proved; the shift-mode timing and the scan shift check run on the routed
+netlist.
+
 Not run
 -------
 
@@ -796,7 +859,7 @@ Not run
 * The release 1.1 bench runs on the netlists of release 1.1 only inside the
   whole sign-off (gate-level simulation of every run, 24 of 24 in run
   ``release-1.1``), from random starts, with no delays.
-* ``make test-ct8`` and ``make test-ct8-1100`` run the bench on the RTL only.
+* ``make test-ct8``, ``make test-ct8-1100`` and ``make test-ct8-lp`` run the bench on the RTL only.
   The netlists are simulated in each level's whole sign-off.
 * The bounded run of the counter-table bank is made only on its bad input. On
   the correct copy a run that finds nothing takes minutes a step past the

@@ -64,3 +64,7 @@ ci-2.1,2026-12-26,3de707a,".ci/run in a clean clone with an empty environment, b
 ci-2.1-parallel,2026-12-26,e771a84,".ci/run in a clean clone after make test was split into parts run three at a time (failed: five parts found no source copy, since the prerequisites were read before their makefiles)",,,,,,,,runs/release_2_1.rst
 ci-2.1-fixed,2026-12-27,4676a76,".ci/run in a clean clone with the source copies named by their targets, beside the clean release run (passed in 41.6 minutes)",,,,,,,,runs/release_2_1.rst
 release-2.1,2026-12-27,3de707a,"make signoff from a clean checkout of 3de707a (SIGNOFF PASS for 1.0, 1.1, 1.2, 2.0 and 2.1 in 157 minutes; every own check passes; DEFs of 1.0, 1.1 and 2.0 as released, 2.1 equal to the main build's)",31.1,0.0,6.2,0,0,51438,46710,runs/release_2_1.rst
+mtbf-jitter,2026-12-27,8480b86,"failure rates of releases 1.0 to 2.1 on the main build's layouts with the capture clock's stated jitter taken off every settling time (1.x 1.36e-5, 2.0 4.1e-5, 2.1 0.0067 FIT; the rejects pass)",,,,,,,,runs/synchronizer_mtbf.rst
+lp-trial,2026-12-27,814a871,"first build of hpf_ct8_lp with memory clock gates and single register gates: placement, global route and a routed check of slack, clocks and power (placed +23.3 ps func, -55.9 ps shift on the ring ports; routed +126.6 ps func, +29.0 ps shift; 64.96 mW)",23.3,0.0,2.5,0,,53649,46710,runs/release_2_2.rst
+lp-trial-ring-bound,2026-12-27,814a871,"the same with the ring ports' shift bound in the flow's constraints, in a build folder of its own and not committed (flow's extraction: +69.6 ps func, +322.4 ps shift, +3.75 ps hold at FF; not taken)",69.6,0.0,3.75,0,,,46710,runs/release_2_2.rst
+lp-record,2026-12-27,298810e,"first whole sign-off of hpf_ct8_lp with --record and its own checks on the main build (SIGNOFF PASS, 29 passed; power 64.956 mW against at most 76; every own check passes)",126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst

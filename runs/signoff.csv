@@ -79,3 +79,19 @@ hpf_ct8_1100,setup_slack_ns,0.031053
 hpf_ct8_1100,synth_cells,40669
 hpf_ct8_1100,timed_endpoints,45148
 hpf_ct8_1100,wire_length_um,484741
+hpf_ct8_lp,bench_cycles_per_page,2
+hpf_ct8_lp,bench_promotion_latency,14
+hpf_ct8_lp,cell_area_um2,7739.69
+hpf_ct8_lp,core_area_um2,46710
+hpf_ct8_lp,die_area_um2,47661.5
+hpf_ct8_lp,die_aspect,1.39498
+hpf_ct8_lp,excepted_endpoints,2296
+hpf_ct8_lp,exceptions,22
+hpf_ct8_lp,hold_slack_ns,0.008489
+hpf_ct8_lp,max_delays_ns,1
+hpf_ct8_lp,period_ns,10
+hpf_ct8_lp,power_mw,64.9559
+hpf_ct8_lp,setup_slack_ns,0.029034
+hpf_ct8_lp,synth_cells,41041
+hpf_ct8_lp,timed_endpoints,45072
+hpf_ct8_lp,wire_length_um,476316

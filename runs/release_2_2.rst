@@ -1,0 +1,250 @@
+Release 2.2
+===========
+
+Release 2.2 is the power-recovered derivative ``hpf_ct8_lp``
+(``signoff/hpf_ct8_lp.toml``): release 2.0 at 1.0 GHz with a clock gate on every
+memory clock pin and the register clock gates kept above trees of their own, on
+the outline, pins, macro places and grid of release 2.0. Its sources are release
+2.0's in a copy of their own with ``eco/ct8_lp/memory_gates.patch``, and its
+layout came from the first build of the level, with no change of the RTL, the
+floorplan or the flow after it.
+
+Limits
+------
+
+The level's limits are the derivative's locked ones with a goal on the power
+(``make ct8-lp-limits``):
+
+.. code-block:: text
+
+   124a125,128
+   >
+   > [[goal]]
+   > figure = "power_mw"
+   > max = 76.0
+
+Power
+-----
+
+The groups come from the sign-off power runs of release 2.0 (``release-2.0``,
+``build/signoff/hpf_ct8``) and of the level (``lp-record``), by ``make
+power-breakdown-ct8-lp``, which writes both tables into ``build/ct8_lp/power``.
+Each group is in the sign-off run's workload (``test=workload``, func, TT).
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 2.2
+     - Change
+   * - macro clock pins (18 memory pins and the PLL's reference)
+     - 48.41
+     - 17.83
+     - -30.58
+   * - other macro pins
+     - 0.19
+     - 0.19
+     - 0
+   * - clock tree (2.0: 295 buffers, 62 gates; 2.2: 286 buffers, 24 gates)
+     - 4.34
+     - 4.18
+     - -0.16
+   * - of which the 18 memory clock gates
+     - none
+     - 0.13
+     - +0.13
+   * - registers
+     - 12.45
+     - 12.52
+     - +0.07
+   * - other logic
+     - 5.56
+     - 5.71
+     - +0.15
+   * - leakage
+     - 2.24
+     - 2.24
+     - 0
+   * - constant macro loads of the limits
+     - 22.30
+     - 22.30
+     - 0
+   * - total
+     - 95.48
+     - 64.96
+     - -30.52
+
+The memory gates give back 30.6 mW on the macro clock pins for 0.13 mW in the
+gates. The counter-table banks' clocks run on 8.7 to 10.7% of the edges, the
+Bloom banks' on 73.7% (read on every sampled page, and written where the page's
+bit was clear) and the FIFO's on 0.2%. The register gates, each one cell above
+a tree of its own, take the rest of the tree from 4.34 to 4.05 mW. The level
+meets its goal with 11.0 mW to spare, so no cell was resized for power.
+
+Trial placement and global route
+--------------------------------
+
+The first build (run ``lp-trial``, commit 814a871) was judged before its
+detailed routing was trusted. The clock-tree hooks placed all 18 memory gates
+beside their pins on the nearest leaf of the free tree (16 as ``ICGx8DC``, one
+as ``ICGx5p33DC``) and kept the six register gates single.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Placed (estimated wires, ideal clocks)
+     - Routed (sign-off extraction)
+   * - setup at SS, func
+     - +23.3 ps
+     - +126.6 ps
+   * - setup at SS, shift
+     - -55.9 ps (ring ports)
+     - +29.0 ps
+   * - global-route overflow
+     - 0 (3 edges after the first pass, 0 after the second)
+     -
+   * - densities of the channels and regions
+     - 27.4 to 47.9%, east strip north 1.5%
+     - within 25 to 60%
+   * - static drop, VDD and VSS
+     - 1.48%, 1.72% (estimate)
+     - 0.76%, 0.81%
+
+The placed drop estimate spreads release 1.0's power per cell over the
+placement, so it does not see the gates and reads about twice the routed drop.
+In shift mode the ring inputs are bounded by one core period from the port,
+which the flow does not time, and at placement ``ring_in_addr[8]`` missed that
+bound by 55.9 ps into ``u_ring_node.data_q[3]``. The post-route repair resized
+one cell and left +8.0 ps in the flow's extraction, +29.0 ps in sign-off's, over
+the +25 ps margin.
+
+.. list-table:: Worst setup path of each class at SS, func
+   :header-rows: 1
+
+   * - Class
+     - Placed
+     - Routed
+     - Routed worst path
+   * - gate enables
+     - +340.6
+     - +228.6
+     - ``promo_ready`` to ``u_promo_fifo.u_read_gate.u_icg/ENA``
+   * - bus
+     - +195.8
+     - +216.2
+     - ``u_rbus_s2.data_q[86]`` to ``rbus_out_data[86]``
+   * - ports
+     - +97.6
+     - +132.4
+     - ``snoop_valid`` to ``u_core.request_page_q[7]``
+   * - page fan-out
+     - +202.6
+     - +200.6
+     - ``bloom_page_q[9]`` to ``u_bloom_s2_b[2].read_bit_q[4]``
+   * - counter-table
+     - +117.8
+     - +150.0
+     - ``u_ct_b[7].read_data_q[48]`` to ``port_wdata_q[117]``
+   * - Bloom
+     - +56.1
+     - +156.7
+     - ``u_bloom_s2_b[2].read_word_q[3]`` to ``clear_q``
+   * - other
+     - +23.5
+     - +166.8
+     - ``u_sampler.lfsr_q[13]`` to ``product_low_q[21]``
+
+A second build gave the flow the ring ports' shift-mode bound on a virtual
+clock, as the 1.1 GHz grade does (run ``lp-trial-ring-bound``). Its post-route
+repair left +322.4 ps in shift, but +69.6 ps in func at SS and only +3.75 ps of
+hold at FF in the flow's extraction, under the hold margin of +5 ps. It was not
+taken, and the level keeps release 2.0's flow constraints.
+
+Closure
+-------
+
+The first whole sign-off on the main build (``lp-record``, with ``--record``)
+passed: SIGNOFF PASS, 29 passed, with the goals check at 64.956 mW (at most
+76). No repair after the flow's own post-route stage was needed.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  power        4 of 4 items passed, 692 s
+   PASS  slack        39 of 39 items passed, 296 s
+   PASS  clocks       13 of 13 items passed, 1048 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hpf_ct8_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.2
+   * - setup at SS, func and shift
+     - +104.2, +46.5 ps
+     - +126.6, +29.0 ps
+   * - hold at SS, TT, FF (func)
+     - +24.0, +17.0, +9.0 ps
+     - +17.7, +13.6, +8.5 ps
+   * - insertion, skew at SS
+     - 308.7, 34.5 ps
+     - 305.8, 34.6 ps
+   * - insertion, skew at TT and FF
+     -
+     - 234.0, 28.7 ps and 194.5, 27.0 ps
+   * - macro clock pins at SS
+     - 263.2 to 285.8 ps
+     - 256.6 to 274.6 ps
+   * - ``core_clk_out`` latency at SS
+     - 28.7 ps
+     - 28.9 ps
+   * - clock slew, worst register pin
+     - 43.4 ps
+     - 42.2 ps
+   * - static drop VDD, VSS
+     - 1.49%, 1.73%
+     - 0.76%, 0.81%
+   * - static drop VDDA, VSSA
+     - 0.073%, 0.855%
+     - 0.073%, 0.855%
+   * - SLVT share
+     - 1.6%
+     - 2.5%
+   * - spares, placed and routed
+     - 1.60%
+     - 1.87%, 1.60%, every kind within 20.2 um
+   * - cells, synthesized and placed
+     - 41,227, 53,497
+     - 41,041, 53,649
+   * - failure rate, jitter taken off
+     - 4.1e-5 FIT
+     - 4.6e-4 FIT
+
+The level's clock check lists the 18 macro clock pins, each the only load of
+its own gate. Its failure rate is led by the core reset's asserting pair, which
+keeps 614.9 ps to settle (647.4 ps in release 2.0) and gives 4.4e-4 FIT.
+
+Function
+--------
+
+The bench passes unchanged on the RTL and both netlists (12 of 12 runs, 2.0
+cycles a page, latency 14), with lines 521 of 521, branches 234 of 234, control
+mutants 20 of 20 and the fault caught. The mutant draw caught 29 of 30. The
+survivor holds the ring clock mux's select inverter at 0, which only test mode
+shows; ``make test-clock-mux`` catches it, and the sign-off command still counts
+it (see *Timisoara-HPF verification*, *Power-recovered derivative*). ``make
+formal-ct8-lp`` proves the gates and the banks on the level's copy in about 5
+minutes. The placed netlist is proved equal to the level's RTL.
+
+Not checked
+-----------
+
+* The memory gates' enables are proven on the wrappers, and the wiring of
+  ``scan_en`` into every wrapper is not proved.
+* The placed drop estimate does not see the gates.
+* The power is that of one workload at TT; a run that reads the Bloom banks less
+  often would gain more.
