@@ -194,3 +194,10 @@ formal-ct8-lp-ct-bank-rejects: $(LP_DESIGN)
 
 formal-ct8-lp-memory-gates-rejects: $(LP_DESIGN)
 	tests/formal_memory_gate_rejects.sh $(LP_SRC)/rtl $(LP_FORMAL_DIR)/rejects/memory_gate
+
+# floorplan picture of the level's routed layout, shown in the README
+doc/hpf_ct8_lp_layout.png: scripts/floorplan_picture.py
+	test -s $(LP_DIR)/final/hpf.def || { echo "$(LP_DIR)/final/hpf.def is missing: make ct8-lp writes it"; exit 1; }
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(LP_DIR)/final/hpf.def $(addprefix --lef ,$(PLACE_LEFS)) \
+	  --title "hpf_ct8_lp routed layout" --region-name "ct=counter-table channels" --region-name "east=east strip" \
+	  --output $@

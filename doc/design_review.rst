@@ -968,7 +968,9 @@ records of releases 2.0 and 2.1, and the release 2.1 record was read again.
      - The level holds the offset within 5 ps of release 2.0's at each
        corner, read from its timing models, with every port register within
        the sign-off's bound of the mean.
-     - ``lp-handoff``: the level's timing models; ``lp-record``: clocks check.
+     - ``lp-handoff``: offsets 230.7, 174.6 and 143.4 ps against 231.4,
+       174.9 and 143.6 ps; ``lp-record``: every port register within 11.6 ps
+       of the mean at SS.
    * - P-3
      - Nothing bars the power goal: the power check records the figure only.
      - high

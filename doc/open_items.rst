@@ -22,26 +22,29 @@ the run record *Release 2.1* lists the assumption under *Not checked* (run
 Timing margins
 ~~~~~~~~~~~~~~
 
-Release 2.1 keeps +31.1 ps of setup at func SS. Hold at FF has 2.55 ps of
-margin in release 1.2, 9.0 ps in release 2.0 and 6.2 ps in release 2.1. The
-figures are those of runs ``release-1.2``, ``release-2.0`` and
-``release-2.1``, and each release's run record gives them at every corner.
+Release 2.1 keeps +31.1 ps of setup at func SS, and release 2.2 +29.0 ps in
+shift at SS, 4 ps over its margin of +25 ps (the ring inputs, see the run
+record *Release 2.2*, *Trial placement and global route*). Hold at FF has
+2.55 ps of margin in release 1.2, 9.0 ps in release 2.0, 6.2 ps in release 2.1
+and 8.5 ps in release 2.2. The figures are those of runs ``release-1.2``,
+``release-2.0``, ``release-2.1`` and ``lp-record``, and each release's run
+record gives them at every corner.
 
 Failure rate of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The synchronizers of release 2.1 come to 0.0020 FIT against the limit of
-0.01 FIT. The failure-rate model takes no jitter off the settling time. With
-the PLL's 20 ps of jitter taken off, the block would be at about 0.0067 FIT,
-and with all 30 ps of setup uncertainty at about 0.012 FIT, over the limit. Run
-``release-2.1`` covers it, in the run record *Release 2.1*, *Failure rates*
-and *Not checked*.
+With the PLL's 20 ps of period jitter taken off every settling time, the
+synchronizers of release 2.1 come to 0.0067 FIT against the limit of 0.01 FIT
+(0.0020 FIT without it). With all 30 ps of setup uncertainty taken off they
+would be at about 0.012 FIT, over the limit. Run ``mtbf-jitter`` covers it, in
+the run record *Synchronizer failure rates of release 1.1*, *Clock jitter*.
 
 Scope of the failure rates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The failure rates of every release rest on SS only, with one slew and load per
-cell and no jitter. Device mismatch, supply noise and aging are not modelled.
+cell and only the jitter that the specification states (20 ps on
+``core_clk``, none stated for ``ring_clk``). Device mismatch, supply noise and aging are not modelled.
 Run ``mtbf_1_1`` and the run record *Synchronizer failure rates of release
 1.1*, *Not checked*, give the method and its limits.
 
@@ -112,10 +115,23 @@ worst paths part only at the last leaf buffer, and the insertion is 284.6 ps
 Clock gates
 ~~~~~~~~~~~
 
-The clock gates are the second-last stage before their registers in every
-build, because the tree builder adds one buffer below every gate copy. The
+In releases 1.0 to 2.1 the clock gates are the second-last stage before their
+registers, because the tree builder adds one buffer below every gate copy. The
 gated and free branches keep the same depth that way. See :doc:`spec`, *Core
 clock tree*, and for the derivative *Clock* under *Eight-bank derivative*.
+Release 2.2 keeps each register gate one cell above a tree of its own, which
+saves 0.29 mW of the tree's 4.34 mW (run ``lp-record``, :doc:`spec`, *Register
+clock gates*).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The gates of release 2.2 are proved on the memory wrappers, and that
+``hpf_core`` wires ``scan_en`` to every wrapper is not proved. The sign-off
+command's mutant draw for the level counts one survivor, the ring clock mux's
+select held in test mode, which the project's own clock-mux test catches but
+the sign-off bench cannot see. See :doc:`verification`, *Power-recovered
+derivative*.
 
 Layout of release 1.x
 ---------------------

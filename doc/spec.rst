@@ -2348,8 +2348,9 @@ both domains) stays one cell at the middle of its registers, with a tree of its
 own below it, which the tree builder balances against the free branches. The
 gates then stand 152 ps above the last register in the tree, against 95 ps in
 release 2.0, and the clock tree has 24 gates instead of 62. The port register
-offset that the DRAM controller's tree matches holds within 5 ps of release
-2.0's at every corner (see :doc:`integration`).
+offset that the DRAM controller's tree matches is 230.7, 174.6 and 143.4 ps at
+SS, TT and FF, within 1 ps of release 2.0's, inside the 5 ps that the level
+holds (see :doc:`integration`).
 
 Cell sizing
 ~~~~~~~~~~~

@@ -228,6 +228,19 @@ The level's clock check lists the 18 macro clock pins, each the only load of
 its own gate. Its failure rate is led by the core reset's asserting pair, which
 keeps 614.9 ps to settle (647.4 ps in release 2.0) and gives 4.4e-4 FIT.
 
+The same layout then passed the release bars on the main build (run
+``lp-release-bars``): SIGNOFF PASS, 30 passed, with the record compared.
+
+Hand-off
+--------
+
+The level's timing models give the port register offset of ``core_clk`` as
+230.7, 174.6 and 143.4 ps at SS, TT and FF, against 231.4, 174.9 and 143.6 ps
+in release 2.0, within 1 ps at every corner. Every port register lies within
+11.6 ps of the mean at SS (sign-off bound 50 ps). The register gates so keep
+the offset where the released tree put it, and the station gates needed no
+fall-back to equal depth.
+
 Function
 --------
 

@@ -68,3 +68,4 @@ mtbf-jitter,2026-12-27,8480b86,"failure rates of releases 1.0 to 2.1 on the main
 lp-trial,2026-12-27,814a871,"first build of hpf_ct8_lp with memory clock gates and single register gates: placement, global route and a routed check of slack, clocks and power (placed +23.3 ps func, -55.9 ps shift on the ring ports; routed +126.6 ps func, +29.0 ps shift; 64.96 mW)",23.3,0.0,2.5,0,,53649,46710,runs/release_2_2.rst
 lp-trial-ring-bound,2026-12-27,814a871,"the same with the ring ports' shift bound in the flow's constraints, in a build folder of its own and not committed (flow's extraction: +69.6 ps func, +322.4 ps shift, +3.75 ps hold at FF; not taken)",69.6,0.0,3.75,0,,,46710,runs/release_2_2.rst
 lp-record,2026-12-27,298810e,"first whole sign-off of hpf_ct8_lp with --record and its own checks on the main build (SIGNOFF PASS, 29 passed; power 64.956 mW against at most 76; every own check passes)",126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
+lp-release-bars,2026-12-27,773560a,sign-off of hpf_ct8_lp with --release on the main build (SIGNOFF PASS; 30 passed; record compared),126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
