@@ -239,7 +239,13 @@ The level's timing models give the port register offset of ``core_clk`` as
 in release 2.0, within 1 ps at every corner. Every port register lies within
 11.6 ps of the mean at SS (sign-off bound 50 ps). The register gates so keep
 the offset where the released tree put it, and the station gates needed no
-fall-back to equal depth.
+fall-back to equal depth. ``make handoff-ct8-lp`` on the main build (run
+``lp-handoff``, 85 minutes beside the release bars, with the six timing models
+made one after another) wrote and checked the views: the models lie within
++0.01 and -0.06 ps of the flat timing, the hand-off constraints within 1 ps of
+the final timing, and the scan ports read ``scan_in`` hold +2,977.2 ps at SS
+and ``scan_out`` early +3,060.2 ps at FF against the falling edge of
+``test_clk``.
 
 Function
 --------

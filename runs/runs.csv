@@ -69,3 +69,4 @@ lp-trial,2026-12-27,814a871,"first build of hpf_ct8_lp with memory clock gates a
 lp-trial-ring-bound,2026-12-27,814a871,"the same with the ring ports' shift bound in the flow's constraints, in a build folder of its own and not committed (flow's extraction: +69.6 ps func, +322.4 ps shift, +3.75 ps hold at FF; not taken)",69.6,0.0,3.75,0,,,46710,runs/release_2_2.rst
 lp-record,2026-12-27,298810e,"first whole sign-off of hpf_ct8_lp with --record and its own checks on the main build (SIGNOFF PASS, 29 passed; power 64.956 mW against at most 76; every own check passes)",126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
 lp-release-bars,2026-12-27,773560a,sign-off of hpf_ct8_lp with --release on the main build (SIGNOFF PASS; 30 passed; record compared),126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
+lp-handoff,2026-12-27,773560a,"make handoff-ct8-lp on the main build (views; models within +0.01 and -0.06 ps; offsets 230.7, 174.6, 143.4 ps; hand-off constraints within 1 ps of the final timing)",,,,,,,,runs/release_2_2.rst

@@ -45,8 +45,8 @@ every corner.
 | Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) | 0.073% VDDA, 0.855% VSSA (`release-2.1`) | 0.073% VDDA, 0.855% VSSA (`lp-record`) |
 | SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) | 2.5% (`release-2.1`) | 2.5% (`lp-record`) |
 | Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) | 1.67%; 20.0 um to a free spare of every kind (`release-2.1`) | 1.60%; 20.2 um to a free spare of every kind (`lp-record`) |
-| Scan ports against falling `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) | `scan_in` hold +2,970.8 ps at SS, `scan_out` early +3,063.3 ps at FF (`g11-handoff`) | in the hand-off check (`lp-handoff`) |
-| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) | +0.01 and -0.06 ps (`g11-handoff`) | in the hand-off check (`lp-handoff`) |
+| Scan ports against falling `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) | `scan_in` hold +2,970.8 ps at SS, `scan_out` early +3,063.3 ps at FF (`g11-handoff`) | `scan_in` hold +2,977.2 ps at SS, `scan_out` early +3,060.2 ps at FF (`lp-handoff`) |
+| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) | +0.01 and -0.06 ps (`g11-handoff`) | +0.01 and -0.06 ps (`lp-handoff`) |
 | Synchronizer failure rate at SS, clock jitter taken off | 0.01 FIT | 1.36e-5 FIT (`mtbf-jitter`) | 4.1e-5 FIT (`mtbf-jitter`) | 0.0067 FIT (`mtbf-jitter`) | 4.6e-4 FIT (`lp-record`) |
 | DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) | clean, deck on 99 of 494 windows (`release-2.1`) | clean, deck on 99 of 494 windows (`lp-record`) |
 | Power, workload `test=workload`, func, TT | 2.2: 76.0 mW | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) | 102.2 mW (`release-2.1`) | 65.0 mW (`lp-record`) |
