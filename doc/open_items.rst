@@ -186,10 +186,10 @@ R3-8 (run ``eco_1_1_formal``).
 CI time
 ~~~~~~~
 
-CI took 41.6 minutes beside the clean release run, over the 20 minutes aimed
-at. ``make test`` runs its parts three at a time, and the three flows through
-placement run one after another. Run ``ci-2.1-fixed`` covers it, in the run
-record *Release 2.1*, *CI*.
+CI took 59.5 minutes beside the clean release run of release 2.2, over the
+20 minutes aimed at and within the 180-minute limit. ``make test`` runs its
+parts three at a time, and the four flows through placement run one after
+another. Run ``ci-2.2`` covers it, in the run record *Release 2.2*, *CI*.
 
 Limits that differ from the requirements
 ----------------------------------------

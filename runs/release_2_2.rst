@@ -247,6 +247,25 @@ the final timing, and the scan ports read ``scan_in`` hold +2,977.2 ps at SS
 and ``scan_out`` early +3,060.2 ps at FF against the falling edge of
 ``test_clk``.
 
+Bad inputs
+----------
+
+The level's new checks were seen to fail on the main build (run
+``lp-gate-rejects``). The clock check, with one counter-table bank's clock pin
+moved onto the net that clocks its gate, read ``memory_clock_pins_behind_own_gate
+17 of 18`` and failed. The power breakdown rejected a truncated instance table
+and an activity file without the clock net of ``u_ct_b[3]``'s macro.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone of 35568a4 with an empty environment and
+home folder in 59.5 minutes (run ``ci-2.2``), beside the clean release run,
+with every part of ``make test`` passing (the level's bench, coverage, mutants,
+fault and proofs, and the clock muxes with their bad inputs among them) and the
+four flows through placement with their floorplan checks and bad inputs. That
+is within the 180-minute limit and three times the aim of 20 minutes.
+
 Function
 --------
 
