@@ -330,7 +330,7 @@ foreach stray [lrange $strays 0 9] {
 # memory clock gates
 # A level that gates its memories must drive every macro clock pin from a
 # gate of its own, so each pin is listed with its gate and arrival.
-if {[info exists ::env(CLOCK_MEMORY_GATES)] && $::env(CLOCK_MEMORY_GATES)} {
+if {[info exists ::env(CLOCK_MEMORY_GATES)] && [string is true -strict $::env(CLOCK_MEMORY_GATES)]} {
   set gated {}
   set ungated {}
   foreach entry $core_entries {
