@@ -191,6 +191,17 @@ CI took 59.5 minutes beside the clean release run of release 2.2, over the
 parts three at a time, and the four flows through placement run one after
 another. Run ``ci-2.2`` covers it, in the run record *Release 2.2*, *CI*.
 
+Clean run of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean checkout of release 2.2 signed off all six levels, but its own checks
+of releases 1.0 to 2.1 stopped at the clock check, which crashed on an empty
+setting (fixed in abc160f), and its 2.2 hand-off and rejects were run side by
+side and collided on the timing models. No clean checkout has yet run
+``make signoff``, ``make handoff`` and every rejects target to the end since
+the fix. Run ``release-2.2`` covers it, in the run record *Release 2.2*,
+*Clean checkout*.
+
 Limits that differ from the requirements
 ----------------------------------------
 

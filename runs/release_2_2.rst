@@ -278,6 +278,93 @@ it (see *Timisoara-HPF verification*, *Power-recovered derivative*). ``make
 formal-ct8-lp`` proves the gates and the banks on the level's copy in about 5
 minutes. The placed netlist is proved equal to the level's RTL.
 
+Clean checkout
+--------------
+
+A clean clone of 35568a4 was built and signed off with an empty environment
+and home folder (run ``release-2.2``). The five layouts were built first, four
+levels side by side (12.8 minutes), and ``make signoff`` then took 166.3
+minutes. Every level's sign-off passed, and the final DEFs of 1.0, 1.1, 2.0
+and 2.1 are those released, 2.2's equal to the main build's.
+
+.. list-table:: Clean checkout of release 2.2
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - Sign-off
+     - Own checks
+     - Final DEF (SHA-256, first 16)
+   * - 1.0 ``hpf``
+     - 19.0
+     - SIGNOFF PASS, 28 passed
+     - stopped at the clock check
+     - ``eaa6d12aa2dfa8d4``
+   * - 1.1 ``hpf``
+     - 19.7
+     - SIGNOFF PASS, 30 passed
+     - stopped at the clock check
+     - ``1ecc80dd249a09e5``
+   * - 1.2 ``hpf``
+     - 21.6
+     - SIGNOFF PASS, 30 passed
+     - stopped at the clock check
+     - that of 1.1
+   * - 2.0 ``hpf_ct8``
+     - 30.2
+     - SIGNOFF PASS, 29 passed
+     - stopped at the clock check
+     - ``a91d4ee70908e185``
+   * - 2.1 ``hpf_ct8_1100``
+     - 36.4
+     - SIGNOFF PASS, 29 passed
+     - stopped at the clock check
+     - ``57db9c006ebfc8a6``
+   * - 2.2 ``hpf_ct8_lp``
+     - 39.4
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - ``a87efcc720cd0c0a``
+
+``make signoff`` therefore failed. The clock check of every level but 2.2 ended
+with ``expected boolean value but got ""``: the memory-gate item read
+``CLOCK_MEMORY_GATES`` as a boolean, and make passes it empty to every other
+level. The main build had run the new check only on 2.2. The fix (abc160f)
+reads an empty value as off, and the clock check of release 2.0 then passed on
+the clean checkout's own sign-off run; the own checks of 1.0 to 2.1 have not
+been run again from a clean checkout since.
+
+Each level's hand-off and rejects were started in the same checkout once its
+sign-off had ended. The first chains started at once, because their marker
+matched make's echo of the recipe, and were stopped within 8 minutes before
+any view was written; they were started again on the lines that make signoff
+prints.
+
+.. list-table:: Hand-off and rejects in the clean checkout
+   :header-rows: 1
+
+   * - Target
+     - Minutes
+     - Result
+   * - ``handoff-rel12``, ``handoff-ct8``, ``handoff-ct8-1100``
+     - 32.4, 34.5, 39.5
+     - passed (views, models, hand-off constraints)
+   * - ``own-checks-rejects``, ``-eco11-``, ``-rel12-``, ``-ct8-rejects``
+     - 37.4, 0.1, 2.9, 9.4
+     - passed, every bad input rejected
+   * - ``own-checks-ct8-1100-rejects``
+     -
+     - still running when this record was written, not counted
+   * - ``handoff-ct8-lp`` and ``own-checks-ct8-lp-rejects``
+     - 19.1, 17.7
+     - failed: both were started side by side, and the rejects rebuilt the
+       timing models that the hand-off was writing (``mv: cannot stat
+       build/ct8_lp/models/func_ss.arcs.new``), so neither is counted; the
+       hand-off passed alone on the main build (``lp-handoff``)
+
+The level's own rejects otherwise ran to their ends: every floorplan, drop,
+failure-rate and clock bad input that reached its check was rejected.
+
 Not checked
 -----------
 
