@@ -1009,5 +1009,5 @@ records of releases 2.0 and 2.1, and the release 2.1 record was read again.
      - The clean checkout of release 2.2 runs every level's hand-off and
        rejects as soon as that level is signed off, and counts them.
      - ``release-2.2``, in part: hand-off of 1.2, 2.0 and 2.1 and rejects of
-       1.0 to 2.0 passed; the 2.1 rejects did not finish, and the 2.2
-       hand-off and rejects, run side by side, collided. Still open.
+       1.0 to 2.1 passed; the 2.2 hand-off and rejects, run side by side,
+       collided. Still open.

@@ -353,8 +353,8 @@ prints.
      - 37.4, 0.1, 2.9, 9.4
      - passed, every bad input rejected
    * - ``own-checks-ct8-1100-rejects``
-     -
-     - still running when this record was written, not counted
+     - 5.5
+     - passed, every bad input rejected
    * - ``handoff-ct8-lp`` and ``own-checks-ct8-lp-rejects``
      - 19.1, 17.7
      - failed: both were started side by side, and the rejects rebuilt the
