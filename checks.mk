@@ -182,3 +182,26 @@ eco-metal-signoff:
 # the patch step must refuse what the spares cannot take, and the frozen comparison must see a moved cell
 eco-metal-rejects:
 	tests/eco_metal_rejects.sh $(ECO_BASE) $(ECO_METAL_DIR)/final/hpf.def $(CHECKS_DIR)/rejects/eco_metal
+
+# every clock gate's SE driven from scan_en, on each release's routed layout (1.2 has the layout of
+# 1.1), and the memory gates of release 2.2 counted; then the check on its bad inputs
+GATE_SCAN_DIR := $(BUILD_DIR)/checks/gate_scan
+GATE_SCAN_LEVELS = "1.0 $(FINAL_DEF) 0" "1.1 $(ECO11_DIR)/final/hpf.def 0" "2.0 $(CT8_DIR)/final/hpf.def 0" \
+                   "2.1 $(G11_DIR)/final/hpf.def 0" "2.2 $(LP_DIR)/final/hpf.def 18"
+
+.PHONY: check-gate-scan-enable check-gate-scan-enable-rejects
+check-gate-scan-enable:
+	mkdir -p $(GATE_SCAN_DIR)
+	status=0; \
+	for level in $(GATE_SCAN_LEVELS); do \
+	  set -- $$level; \
+	  log=$(GATE_SCAN_DIR)/release_$$1.log; \
+	  if openroad -python -exit scripts/check_gate_scan_enable.py --design $$2 $(addprefix --lef ,$(PLACE_LEFS)) \
+	       --memory-gates $$3 > $$log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict  release $$1, $$2"; \
+	  grep -E '^(PASS|FAIL)  (clock_gates|gates_with|memory_gates)|^FAIL' $$log | cut -c1-300 || tail -3 $$log; \
+	done; \
+	exit $$status
+
+check-gate-scan-enable-rejects:
+	tests/gate_scan_enable_rejects.sh $(LP_DIR)/final/hpf.def $(GATE_SCAN_DIR)/rejects 18 $(PLACE_LEFS)
