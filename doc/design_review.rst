@@ -985,7 +985,9 @@ records of releases 2.0 and 2.1, and the release 2.1 record was read again.
        that the memories' contents are undefined after shift and what the
        core reset clears.
      - ``lp-record``: scan-shift check and the bench's core-reset runs;
-       ``make formal-ct8-lp``: every edge passes while ``scan_en`` is high.
+       ``make formal-ct8-lp``: every edge passes while ``scan_en`` is high;
+       ``gate-scan-enable``: SE of all 18 memory gates and 6 register gates
+       from ``scan_en`` on the routed layout.
    * - R7-1
      - The failure rates took no jitter off the settling time, so release
        2.1's 0.0020 FIT was about 0.0067 FIT with the PLL's jitter.

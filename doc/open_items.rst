@@ -126,8 +126,11 @@ clock gates*).
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
-The gates of release 2.2 are proved on the memory wrappers, and that
-``hpf_core`` wires ``scan_en`` to every wrapper is not proved. The sign-off
+The gates of release 2.2 are proved on the memory wrappers. That ``scan_en``
+reaches the SE pin of every gate is checked on the routed layouts of every
+release by ``make check-gate-scan-enable`` (run ``gate-scan-enable``), which
+was added after release 2.2's clean run and is not part of ``make signoff``,
+and not proved on the RTL. The sign-off
 command's mutant draw for the level counts one survivor, the ring clock mux's
 select held in test mode, which the project's own clock-mux test catches but
 the sign-off bench cannot see. See :doc:`verification`, *Power-recovered

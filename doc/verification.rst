@@ -834,9 +834,18 @@ gate's enable a register of the chip enable, one cycle late, and every task
 fails at the first edge with a trace (``tests/formal_memory_gate_rejects.sh``).
 The bank proofs of release 2.0 take a clock gate model that passes every edge,
 with ``scan_en`` held at 0, since their one step per cycle has no low phase for
-the latch. That ``hpf_core`` wires ``scan_en`` to every bank and to the FIFO is
-not proved; the shift-mode timing and the scan shift check run on the routed
-netlist.
+the latch. That ``scan_en`` reaches every gate is checked on the routed layout
+instead of the RTL: ``make check-gate-scan-enable`` traces each clock gate's SE
+pin back through buffers and inverters to the ``scan_en`` port and fails on any
+other cell, another port or an odd number of inverters, on the routed layouts
+of releases 1.0 to 2.2 (1.2 has 1.1's layout), and it counts the gates that
+alone drive a macro clock pin, 18 in release 2.2 and none in the others. Its
+bad inputs move one memory gate's SE to the gate's own enable or to the output
+of the first inverter below ``scan_en``, and each fails on that gate alone
+(``make check-gate-scan-enable-rejects``, ``tests/gate_scan_enable_rejects.sh``).
+The check was added after release 2.2's clean run, so ``make signoff`` does not
+run it (run ``gate-scan-enable``). The shift-mode timing and the scan shift
+check also run on the routed netlist.
 
 Not run
 -------

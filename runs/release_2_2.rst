@@ -256,6 +256,20 @@ moved onto the net that clocks its gate, read ``memory_clock_pins_behind_own_gat
 17 of 18`` and failed. The power breakdown rejected a truncated instance table
 and an activity file without the clock net of ``u_ct_b[3]``'s macro.
 
+Clock-gate scan enable
+----------------------
+
+Added after the clean run below, at 3921b46, on the main build, whose final
+DEFs are those released (run ``gate-scan-enable``). On every routed layout each
+clock gate's SE pin leads back through buffers and inverters alone, with an
+even number of inverters, to the ``scan_en`` port: 62 of 62 gates in releases
+1.0, 1.1 (and so 1.2), 2.0 and 2.1, and 24 of 24 in release 2.2, of which 18
+alone drive a macro clock pin. In 2.2 the memory gates sit behind 2 to 7
+buffers and 2 to 8 inverters of the scan-enable tree. The bad inputs, one memory
+gate's SE moved to its own enable net and to the output of the first inverter
+below ``scan_en``, each read ``gates_with_scan_enable_on_se 23 of 24`` and failed
+on that gate. ``make signoff`` does not run this check.
+
 CI
 --
 

@@ -71,7 +71,9 @@ their floorplan checks.
 its own build folder. `make own-checks-rejects`, `own-checks-eco11-rejects`,
 `own-checks-rel12-rejects`, `own-checks-ct8-rejects`,
 `own-checks-ct8-1100-rejects` and `own-checks-ct8-lp-rejects` show each own
-check failing on its bad input.
+check failing on its bad input. `make check-gate-scan-enable` (and its `-rejects`) traces
+every clock gate's SE pin to `scan_en` on each release's routed layout; it is
+not part of `make signoff`.
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts with
 its ASAP7 platform, OpenSTA, Verilator, SymbiYosys with Z3 and ABC, ngspice with
