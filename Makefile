@@ -89,6 +89,16 @@ test-1.2:
 
 ci-flow: equivalence early check-placed check-floorplan check-floorplan-rejects
 
+# the four flows through placement side by side, as CI runs them beside make test: they leave the
+# source copies alone (-o), which the sources targets make first, so that no stamp is read by two
+# makes at once; each flow takes three threads, as the release builds do
+CI_FLOW_THREADS := 3
+.PHONY: ci-flows
+ci-flows:
+	for design in $(TEST_SOURCES); do test -s $$design || { echo "$$design is missing: make the sources first"; exit 1; }; done
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target $(addprefix -o ,$(TEST_SOURCES)) THREADS=$(CI_FLOW_THREADS) \
+	  ci-flow ci-flow-ct8 ci-flow-ct8-1100 ci-flow-ct8-lp
+
 cts: $(CTS_DB)
 
 grt: $(GRT_DB)
