@@ -1012,4 +1012,7 @@ records of releases 2.0 and 2.1, and the release 2.1 record was read again.
        rejects as soon as that level is signed off, and counts them.
      - ``release-2.2``, in part: hand-off of 1.2, 2.0 and 2.1 and rejects of
        1.0 to 2.1 passed; the 2.2 hand-off and rejects, run side by side,
-       collided. Still open.
+       collided. ``release-2.2b``, a clean checkout of 39d3bb7 (with the
+       clock check's fix): ``make signoff``, every hand-off and every
+       rejects target passed to the end, each level's hand-off before its
+       rejects.

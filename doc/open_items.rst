@@ -189,21 +189,12 @@ R3-8 (run ``eco_1_1_formal``).
 CI time
 ~~~~~~~
 
-CI took 59.5 minutes beside the clean release run of release 2.2, over the
-20 minutes aimed at and within the 180-minute limit. ``make test`` runs its
-parts three at a time, and the four flows through placement run one after
-another. Run ``ci-2.2`` covers it, in the run record *Release 2.2*, *CI*.
-
-Clean run of release 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The clean checkout of release 2.2 signed off all six levels, but its own checks
-of releases 1.0 to 2.1 stopped at the clock check, which crashed on an empty
-setting (fixed in abc160f), and its 2.2 hand-off and rejects were run side by
-side and collided on the timing models. No clean checkout has yet run
-``make signoff``, ``make handoff`` and every rejects target to the end since
-the fix. Run ``release-2.2`` covers it, in the run record *Release 2.2*,
-*Clean checkout*.
+CI took 30.6 minutes with the four flows through placement beside
+``make test`` (run ``ci-2.2b``), against 59.5 minutes with them after it
+(run ``ci-2.2``), both beside a clean release run. That is still over the 20
+minutes aimed at, within the 180-minute limit; ``make test`` runs its parts
+three at a time, and the eight-bank bench's mutants take the longest. The run
+record *Release 2.2*, *CI*, gives both.
 
 Limits that differ from the requirements
 ----------------------------------------

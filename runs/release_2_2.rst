@@ -280,6 +280,15 @@ fault and proofs, and the clock muxes with their bad inputs among them) and the
 four flows through placement with their floorplan checks and bad inputs. That
 is within the 180-minute limit and three times the aim of 20 minutes.
 
+From 3817cde ``.ci/run`` runs the four flows through placement side by side
+(``make ci-flows``, three threads each) beside ``make test``, once the source
+copies are made, instead of one after another after it. In a clean clone of
+3817cde with an empty environment and home folder it passed in 30.6 minutes
+(run ``ci-2.2b``), beside the second clean release run below and a rerun of
+the older levels' own checks (load average up to about 31 on 15 cores):
+every part of ``make test`` passed, and the four floorplan checks passed and
+rejected their bad inputs.
+
 Function
 --------
 
@@ -379,11 +388,90 @@ prints.
 The level's own rejects otherwise ran to their ends: every floorplan, drop,
 failure-rate and clock bad input that reached its check was rejected.
 
+Clean checkout after the clock check's fix
+------------------------------------------
+
+A clean clone of 39d3bb7, which is 35568a4 with the clock check's fix
+(abc160f) and records, was built and signed off with an empty environment and
+home folder (run ``release-2.2b``). The five layouts were built first, four
+levels side by side (7.7 minutes). ``make signoff`` then passed in 200.4
+minutes. Each level's hand-off and then its rejects started once that level's
+sign-off and own checks had ended, on the line that ``make signoff`` prints
+before the next level, and release 2.2's after ``make signoff`` had ended, the
+hand-off before the rejects. The whole run took 243 minutes. The final DEFs of
+1.0, 1.1, 2.0 and 2.1 are those released, and 2.2's equals the main build's.
+
+.. list-table:: Clean checkout of 39d3bb7 (run ``release-2.2b``)
+   :header-rows: 1
+
+   * - Level
+     - Sign-off and own checks, minutes
+     - Sign-off
+     - Own checks
+     - Hand-off, minutes
+     - Rejects, minutes
+     - Final DEF (SHA-256, first 16)
+   * - 1.0 ``hpf``
+     - 34.7
+     - SIGNOFF PASS, 28 passed
+     - all pass
+     - none at 1.0
+     - 34.9, passed
+     - ``eaa6d12aa2dfa8d4``
+   * - 1.1 ``hpf``
+     - 23.9
+     - SIGNOFF PASS, 30 passed
+     - all pass
+     - none at 1.1
+     - under 0.1, passed
+     - ``1ecc80dd249a09e5``
+   * - 1.2 ``hpf``
+     - 26.4
+     - SIGNOFF PASS, 30 passed
+     - all pass
+     - 27.0, passed
+     - 1.5, passed
+     - that of 1.1
+   * - 2.0 ``hpf_ct8``
+     - 33.0
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 32.8, passed
+     - 6.5, passed
+     - ``a91d4ee70908e185``
+   * - 2.1 ``hpf_ct8_1100``
+     - 45.7
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 35.3, passed
+     - 5.8, passed
+     - ``57db9c006ebfc8a6``
+   * - 2.2 ``hpf_ct8_lp``
+     - 36.9
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 26.1, passed
+     - 8.9, passed
+     - ``a87efcc720cd0c0a``
+
+The level's figures in this run are those of ``lp-record``: 64.956 mW, setup
++29.0 ps at SS (shift), hold +8.5 ps at FF, 18 of 18 macro clock pins behind
+their own gates at every corner, 4.6e-4 FIT, and the power breakdown adding up
+to the run's figure. The clock check of 1.0 to 2.1 passed with the memory-gate
+item left off. Before this run, the own checks of 2.1, 2.0, 1.2, 1.1 and 1.0
+were run again at 39d3bb7 in the first clean checkout, as an early warning,
+and passed; they are not counted. The timings are longer than in the first
+clean run because that rerun and a CI run shared the machine for the first
+hour. The clock-gate scan-enable check and its bad inputs, added after this
+commit, were then run in the same checkout at 3817cde and gave the figures of
+``gate-scan-enable``.
+
 Not checked
 -----------
 
-* The memory gates' enables are proven on the wrappers, and the wiring of
-  ``scan_en`` into every wrapper is not proved.
+* The memory gates' enables are proven on the wrappers; that ``scan_en``
+  reaches their SE pins is checked on the routed layout (run
+  ``gate-scan-enable``, added after the release) and not proved on the RTL.
 * The placed drop estimate does not see the gates.
 * The power is that of one workload at TT; a run that reads the Bloom banks less
   often would gain more.

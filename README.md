@@ -17,19 +17,20 @@ Release 2.2 as routed, on the outline, pins and macro places of release 2.0
 ## Releases
 
 | Release | Level | Commit | Signed off by run |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.0 | `hpf` | 3a244d8 | `release-1.0` |
 | 1.1 | `hpf` | 0b6190d | `release-1.1` |
 | 1.2 | `hpf` | b830a25 | `release-1.2` |
 | 2.0 | `hpf_ct8` | df2ec5a | `release-2.0` |
 | 2.1 | `hpf_ct8_1100` | 3de707a | `release-2.1` |
-| 2.2 | `hpf_ct8_lp` | 35568a4 | `lp-record`, `lp-release-bars` |
+| 2.2 | `hpf_ct8_lp` | 39d3bb7 | `release-2.2b` (figures of `lp-record`) |
 
 Runs `release-1.0` to `release-2.1` signed off a clean checkout with
-`make signoff`. Run `release-2.2`, a clean checkout of 35568a4, signed off
-all six levels with the final DEFs of 1.0, 1.1, 2.0 and 2.1 as released, but
-`make signoff` failed: the clock check of releases 1.0 to 2.1 crashed on an
-empty setting, fixed in abc160f and not yet run again from a clean checkout.
+`make signoff`. Release 2.2 is 35568a4 with the clock check's fix (abc160f):
+run `release-2.2b`, a clean checkout of 39d3bb7, passed `make signoff` for all
+six levels, then every hand-off and rejects target, with the final DEFs of
+1.0, 1.1, 2.0 and 2.1 as released. The first clean run of 35568a4
+(`release-2.2`) had failed on that clock check.
 The runs are listed in `runs/runs.csv`, and each release's record in `runs/`
 gives every figure at every corner.
 
@@ -61,8 +62,8 @@ bench, coverage and mutant checks of releases 1.0, 1.1, 2.0, 2.1 and 2.2 (2.1 at
 909 ps, the derivatives with their bench faults), the lock and design checks
 of release 1.2, the proofs of the crossing, of the eight-bank bank units and of
 the memory clock gates, and the clock muxes in test mode. CI runs `.ci/run`,
-which is `make test` and the flows of the four builds through placement with
-their floorplan checks.
+which is `make test` and beside it the flows of the four builds through
+placement with their floorplan checks (`make ci-flows`).
 
 `make signoff` builds and signs off every release in `build/`, and
 `make handoff` writes and checks the views of releases 1.2, 2.0, 2.1 and 2.2.
@@ -89,7 +90,6 @@ These items bear on accepting the hand-off. Every open item is in
 - Release 2.1 comes to 0.0067 FIT with the PLL's jitter taken off, and about 0.012 FIT, over the 0.01 limit, with all 30 ps of setup uncertainty.
 - The failure rates rest on SS only, with the stated jitter and no mismatch, supply noise or aging.
 - Release 2.2 keeps 29.0 ps of setup in shift at SS, 4 ps over its +25 ps margin.
-- The own checks of releases 1.0 to 2.1 and the hand-off and rejects of 2.2 have not run to the end in one clean checkout since the clock check's fix (run `release-2.2`).
 - With another driver than the board's, the timing models read up to about 4 ps optimistic on `rbus_in`.
 - The crossing-reset flops of releases 1.1 to 2.2 have no reset, so the first core reset after power-up or scan needs both clocks running.
 - No capture patterns are generated for any release.
