@@ -462,9 +462,16 @@ item left off. Before this run, the own checks of 2.1, 2.0, 1.2, 1.1 and 1.0
 were run again at 39d3bb7 in the first clean checkout, as an early warning,
 and passed; they are not counted. The timings are longer than in the first
 clean run because that rerun and a CI run shared the machine for the first
-hour. The clock-gate scan-enable check and its bad inputs, added after this
-commit, were then run in the same checkout at 3817cde and gave the figures of
-``gate-scan-enable``.
+hour. The hand-off targets are the four parts of ``make handoff``, and the
+rejects targets the six ``own-checks-*-rejects`` aggregates; the bad inputs of
+the bench and the proofs are part of ``make test`` (run ``ci-2.2b``). Two
+rejects targets lie outside both, and were then run in the same checkout at
+3817cde, whose metal-only scripts are those of 39d3bb7. ``make
+eco-metal-rejects``, on release 1.1's metal-only change
+(``ECO_METAL_DIR=build/eco_1_1``, 3.3 minutes), passed: the patch step refused
+a gated new register and a spare out of reach, and the frozen comparison
+failed the layout with a moved cell. The clock-gate scan-enable check, added
+after 39d3bb7, and its rejects gave the figures of ``gate-scan-enable``.
 
 Not checked
 -----------
