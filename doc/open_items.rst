@@ -189,12 +189,10 @@ R3-8 (run ``eco_1_1_formal``).
 CI time
 ~~~~~~~
 
-CI took 30.6 minutes with the four flows through placement beside
-``make test`` (run ``ci-2.2b``), against 59.5 minutes with them after it
-(run ``ci-2.2``), both beside a clean release run. That is still over the 20
-minutes aimed at, within the 180-minute limit; ``make test`` runs its parts
-three at a time, and the eight-bank bench's mutants take the longest. The run
-record *Release 2.2*, *CI*, gives both.
+CI took 18.9 minutes alone in a clean clone (run ``ci-2.2c``), within the 20
+minutes aimed at, but 30.6 minutes beside a clean release run (``ci-2.2b``),
+so its time depends on what else the machine runs. The run record
+*Release 2.2*, *CI*, gives the runs.
 
 Limits that differ from the requirements
 ----------------------------------------
