@@ -287,8 +287,9 @@ copies are made, instead of one after another after it. In a clean clone of
 (run ``ci-2.2b``), beside the second clean release run below and a rerun of
 the older levels' own checks (load average up to about 31 on 15 cores):
 every part of ``make test`` passed, and the four floorplan checks passed and
-rejected their bad inputs. Alone on the machine, a clean clone of 46f99be
-(the same scripts) passed in 18.9 minutes (run ``ci-2.2c``).
+rejected their bad inputs. With no other run on the machine but a
+3-minute one at its start, a clean clone of 46f99be (the same scripts) passed
+in 18.9 minutes (run ``ci-2.2c``).
 
 Function
 --------

@@ -76,4 +76,4 @@ release-2.2,2026-12-27,35568a4,"layouts then make signoff from a clean checkout 
 gate-scan-enable,2026-12-27,3921b46,"clock-gate scan-enable check on the main build's released layouts of 1.0 to 2.2 (SE of 62 of 62 gates from scan_en in 1.0, 1.1, 2.0, 2.1; 24 of 24 in 2.2 with 18 memory gates) and its two bad inputs on 2.2 (one memory gate's SE on its own enable or on inverted scan_en, each 23 of 24, failed)",,,,,,,,runs/release_2_2.rst
 ci-2.2b,2026-12-27,3817cde,".ci/run in a clean clone with an empty environment and home, the four flows through placement beside make test (passed in 30.6 minutes beside the second clean release run; every part of make test passed, four floorplan checks passed and rejected their bad inputs)",,,,,,,,runs/release_2_2.rst
 release-2.2b,2026-12-27,39d3bb7,"layouts then make signoff from a clean checkout of 39d3bb7 (35568a4 with the clock check's fix) with an empty environment and home, then every hand-off and rejects target, each level's hand-off before its rejects (make signoff passed in 200.4 minutes: SIGNOFF PASS and own checks for 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2; hand-off of 1.2, 2.0, 2.1, 2.2 and rejects of 1.0 to 2.2 passed; DEFs of 1.0, 1.1, 2.0, 2.1 as released, 2.2 equal to the main build; 243 minutes in all)",126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
-ci-2.2c,2026-12-27,46f99be,".ci/run in a clean clone with an empty environment and home, alone on the machine (passed in 18.9 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/release_2_2.rst
+ci-2.2c,2026-12-27,46f99be,".ci/run in a clean clone with an empty environment and home, with only a 3-minute run beside it at its start (passed in 18.9 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/release_2_2.rst
