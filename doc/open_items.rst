@@ -190,9 +190,8 @@ CI time
 ~~~~~~~
 
 CI took 18.9 minutes in a clean clone with the machine nearly idle (run
-``ci-2.2c``), within the 20
-minutes aimed at, but 30.6 minutes beside a clean release run (``ci-2.2b``),
-so its time depends on what else the machine runs. The run record
+``ci-2.2c``), within the 20 minutes aimed at, but 30.6 minutes beside a clean
+release run (``ci-2.2b``), so its time depends on what else the machine runs. The run record
 *Release 2.2*, *CI*, gives the runs.
 
 Limits that differ from the requirements
