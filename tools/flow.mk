@@ -91,8 +91,9 @@ $(NETLIST): $(STAMP_DIR)/synth
 	grep -E 'FLOW-040|^cells|^registers|^area|^worst slack' $(SYNTH_DIR)/synth.log
 
 # floorplan, through the layout tool in the stock flow
+# The flow's constraints read the shift constraints of release 1.2 as well.
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIG_FILES) tools/flow.mk $(sort constraints/hpf_flow.sdc $(FLOW_SDC)) $(SDC_INPUTS) \
-                   constraints/hpf_common.sdc flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl \
+                   constraints/hpf_common.sdc constraints/hpf_shift_1_2.sdc flow/post_floorplan.tcl flow/macros.tcl flow/pdn.tcl \
                    views/ctrl_pll.lef $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_ff.lib
 
 $(STAMP_DIR)/floorplan: $(NETLIST) FORCE
