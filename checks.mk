@@ -1,5 +1,6 @@
 # own checks of a final layout, after the sign-off command
 SIGNOFF_CONFIG := signoff/hpf.toml
+SIGNOFF_ARGS :=
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/hpf
 CHECKS_DIR := $(BUILD_DIR)/checks
 SCAN_CHAINS := $(ORFS_REPORTS)/scan_chains.txt
@@ -14,10 +15,12 @@ layout_at = FINAL_NETLIST=$(1)/final/hpf.v FINAL_DEF=$(1)/final/hpf.def FINAL_GD
             ANALOG_IR_REPORT=$(1)/checks/analog_supply_ir.rst
 CLOCK_MEMORY_GATES :=
 CLOCK_CHECKS := $(foreach corner,SS TT FF,clock-check-func-$(corner)) $(foreach corner,SS FF,clock-check-shift-$(corner))
+SHIFT_TIMING_CHECKS := $(foreach corner,SS FF,shift-timing-$(corner))
 
-.PHONY: own-checks own-checks-rejects scan-shift reset-x vt-share clock-check $(CLOCK_CHECKS) analog-ir check-routed
+.PHONY: own-checks own-checks-rejects scan-shift reset-x vt-share clock-check $(CLOCK_CHECKS) analog-ir check-routed \
+        shift-timing $(SHIFT_TIMING_CHECKS) shift-timing-rejects
 
-own-checks: scan-shift reset-x vt-share clock-check analog-ir check-routed
+own-checks: scan-shift reset-x vt-share clock-check shift-timing analog-ir check-routed
 
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -60,6 +63,26 @@ $(CLOCK_CHECKS): clock-check-%:
 	grep -E '^(PASS|FAIL|INFO|clocks|  )' $(CHECKS_DIR)/clocks_$*.log || tail -5 $(CHECKS_DIR)/clocks_$*.log; \
 	exit $$status
 
+# the shift constraints as delivered, with nothing freed, on the sign-off run's layout and parasitics
+# $(1) constraints, $(2) corner, $(3) layout, $(4) parasitics, $(5) log
+define shift_timing
+	SHIFT_CORNER=$(2) SHIFT_SDC=$(1) SHIFT_DEF=$(3) SHIFT_SPEF=$(4) \
+	  openroad -no_init -threads 1 -exit scripts/check_shift_timing.tcl > $(5) 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|shift timing|clock pins|endpoints|  )' $(5) || tail -5 $(5); \
+	grep -q '^PASS  shift timing' $(5) || status=1
+endef
+
+shift-timing: $(SHIFT_TIMING_CHECKS)
+
+$(SHIFT_TIMING_CHECKS): shift-timing-%:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	$(call shift_timing,$(SHIFT_SDC),$*,$(SIGNOFF_DIR)/layout/final.def,$(SIGNOFF_DIR)/parasitics/$*.spef,$(CHECKS_DIR)/shift_timing_$*.log); \
+	exit $$status
+
+shift-timing-rejects:
+	tests/shift_timing_rejects.sh $(SIGNOFF_DIR) $(SHIFT_SDC) $(CHECKS_DIR)/rejects/shift_timing
+
 analog-ir:
 	python3 scripts/analog_supply_ir.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --output $(ANALOG_IR_REPORT)
 
@@ -80,10 +103,15 @@ check-views:
 # the hand-off netlist, parasitics and constraints alone against the final timing, in every mode and corner
 .PHONY: check-handoff-sdc check-handoff-sdc-rejects
 
+# The shift files are also timed as they are, like the shift constraints that they come from.
 check-handoff-sdc: $(HANDOFF_SDC) $(VIEWS_DIR)/hpf.v $(VIEWS_DIR)/hpf.spef
 	python3 scripts/check_handoff_sdc.py --netlist $(VIEWS_DIR)/hpf.v --spef $(VIEWS_DIR)/hpf.spef --def $(FINAL_DEF) \
 	  --sdc-dir $(VIEWS_DIR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) \
 	  $(if $(wildcard $(SIGNOFF_DIR)/report.json),--signoff $(SIGNOFF_DIR)/report.json)
+	status=0; \
+	$(call shift_timing,$(VIEWS_DIR)/hpf_shift_ss.sdc,SS,$(FINAL_DEF),$(VIEWS_DIR)/hpf.spef,$(CHECKS_DIR)/handoff_shift_timing_ss.log); \
+	$(call shift_timing,$(VIEWS_DIR)/hpf_shift_ff.sdc,FF,$(FINAL_DEF),$(VIEWS_DIR)/hpf.spef,$(CHECKS_DIR)/handoff_shift_timing_ff.log); \
+	exit $$status
 
 check-handoff-sdc-rejects: $(VIEWS_DIR)/hpf_func_ss.sdc $(VIEWS_DIR)/hpf.v $(VIEWS_DIR)/hpf.spef
 	tests/check_handoff_sdc_rejects.sh $(VIEWS_DIR) $(FINAL_DEF) $(CHECKS_DIR)/rejects
@@ -126,7 +154,7 @@ check-abstract-rejects: $(VIEWS_DIR)/hpf.lef
 	tests/check_abstract_rejects.sh $(VIEWS_DIR) $(CHECKS_DIR)/rejects
 
 # each own check must fail on its bad input
-own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-model-rejects check-abstract-rejects
+own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-model-rejects check-abstract-rejects shift-timing-rejects
 	tests/scan_shift_rejects.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/rejects
 	tests/reset_x_rejects.sh $(FINAL_NETLIST) $(CHECKS_DIR)/rejects
 	tests/check_vt_share_rejects.sh
@@ -147,7 +175,7 @@ own-checks-rejects: check-floorplan-rejects check-handoff-sdc-rejects check-mode
 signoff: $(FINAL_GDS)
 	status=0; \
 	echo "signoff: release 1.0 sign-off from $$(date -u +%T)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "signoff: release 1.1 from $$(date -u +%T)"; \
 	$(MAKE) --no-print-directory signoff-eco11 || status=1; \

@@ -136,6 +136,7 @@ own-checks-ct8-lp-rejects: $(LP_DESIGN)
 	  LP_EXTRA='IR_ESTIMATE_LIMITS=signoff/hpf_ct8_lp.limits.toml' || status=1; \
 	$(MAKE) --no-print-directory ct8-lp LP_TARGET=check-model-rejects LP_EXTRA="$(LP_LAYOUT)" || status=1; \
 	tests/check_clocks_memory_rejects.sh $(LP_SIGNOFF_DIR) $(LP_DIR)/checks/rejects || status=1; \
+	$(MAKE) --no-print-directory ct8-lp LP_TARGET=shift-timing-rejects LP_EXTRA="$(LP_LAYOUT)" || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-rejects $(LP_POWER) BUILD_DIR=$(LP_DIR) || status=1; \
 	$(MAKE) --no-print-directory mtbf-rejects $(LP_TIMING_ENV) MTBF_DIR=$(LP_DIR)/mtbf MTBF_DEF=$(LP_DIR)/final/hpf.def \
 	  MTBF_SPEF=$(LP_SIGNOFF_DIR)/parasitics/SS.spef MTBF_SYNCHRONIZERS=$(LP_SYNCHRONIZERS) || status=1; \

@@ -6,8 +6,9 @@ source constraints/hpf_common.sdc
 # shift mode
 # test_mode = 1 puts test_clk on both functional trees, bypasses the pll and holds the reset synchronizers inactive
 set_case_analysis 1 [get_ports test_mode]
-# scan_en = 1 selects the scan inputs and holds every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, since a clock gate whose SE is held at 1 passes no clock edge in the timer
+# and would leave its registers untimed. The mode then times the capture paths at test_clk as well
+# as the chains.
 # ring_clk is stopped while the chains shift, and the ring clock mux takes test_clk
 set_case_analysis 0 [get_ports ring_clk]
 # the tester holds the core reset inactive while the chains shift
@@ -20,6 +21,10 @@ set_case_analysis 1 [get_ports ring_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
 # scan_out has no budget of its own, so one core period bounds its path from the last flop of each chain
 set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
+
+# scan enable
+# scan_en holds still while the chains shift, so one core period only keeps its paths bounded
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
 
 # functional ports
 # the functional inputs hold still while the chains shift, so one core period only keeps their paths bounded

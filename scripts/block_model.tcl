@@ -40,11 +40,6 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
 }
 set_propagated_clock [all_clocks]
 
-# An ICG whose SE is held at 1 passes no rising edge in the timer, which would leave the
-# registers behind the clock gates unclocked in shift. scan_en selects data, never a clock.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 read_parasitics
 
 # The chip applies its own uncertainty.

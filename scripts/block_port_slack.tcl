@@ -13,11 +13,6 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
-# An ICG whose SE is held at 1 passes no rising edge in the timer, which would leave the
-# registers behind the clock gates unclocked in shift. scan_en selects data, never a clock.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 read_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

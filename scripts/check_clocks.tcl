@@ -68,16 +68,14 @@ if {[info exists ::env(CLOCK_EXTRA)] && $::env(CLOCK_EXTRA) ne ""} {
 }
 
 # In shift the pll is bypassed, so the tree is timed from the mux input that
-# test_clk enters. An ICG whose SE is held at 1 passes no rising edge in the
-# timer, so scan_en is freed here; it selects data, never a clock path.
+# test_clk enters.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set reference [get_pins u_core_clock_mux.u_mux/A2]
 } else {
   set reference [get_pins u_pll/CLKOUT]
 }
 
-# Pin properties read a stale graph after the case analysis changes, and the
+# Pin properties read a stale graph before the first timing update, and the
 # timer then crashes, so the timing is brought up to date first.
 report_worst_slack -max -digits 1
 set reference_arrival [get_property $reference arrival_max_rise]
