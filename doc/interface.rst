@@ -519,19 +519,32 @@ Where requests meet
        edges after the core's copy (see :doc:`spec`, *Promotion*).
    * - Changing ``SAMPLE_N`` in mid-window
      - The open window keeps its N and its position. The new value applies from
-       the next window that starts after it is in use.
+       the first window whose first sampler edge comes three or more edges
+       after the load of the core's copy, two edges later than an
+       ``OPCODE_MASK`` or ``CTRL`` change in the same load (see :doc:`spec`,
+       *Configuration crossing*).
    * - Changing ``OPCODE_MASK`` or ``CTRL.enable`` in mid-window
      - Each request is judged with the value in use at its sampler edge. A
        window left open by ``CTRL.enable`` = 0 continues when it is set again.
    * - Both epoch limits reached between the same two pages
      - The epoch ends once, ``epochs`` rises by 1, and both counts restart.
+   * - ``EPOCH_INSERTS`` or ``EPOCH_CYCLES`` changed
+     - ``EPOCH_INSERTS`` is compared from two edges after the load of the
+       core's copy, and ``EPOCH_CYCLES`` enters its two compare cycles one edge
+       after it (see :doc:`spec`, *Configuration crossing*).
    * - ``EPOCH_INSERTS`` lowered below the inserts of the current epoch
-     - The epoch ends after the next insert.
+     - The epoch ends after the next insert. With random pages the Bloom stages
+       are full after about 44,500 inserts, so a limit above that, or one
+       lowered after that, is never reached and only ``EPOCH_CYCLES`` ends the
+       epoch.
    * - An epoch limit reached before the halving pass has ended
      - Issue stops until the pass has ended and the pipeline is empty, and kept
-       pages are dropped meanwhile (see :doc:`spec`, *Deferral*). Two inserts
-       in consecutive slots with ``EPOCH_INSERTS`` at 1 end two epochs, the
-       second deferred.
+       pages are dropped meanwhile (see :doc:`spec`, *Deferral*). After the end
+       the queue can stay full with a request every cycle at N = 2, so kept
+       pages can still be dropped, and a page can take 16 cycles from request
+       to promotion (see :doc:`spec`, *Issue queue and slots*). Two inserts in
+       consecutive slots with ``EPOCH_INSERTS`` at 1 end two epochs, the second
+       deferred.
    * - A ring reset that outlasts a core reset
      - The core loads the ring registers' reset values through the handshake,
        and ``snoop_ready`` rises with sampling off before the ring domain

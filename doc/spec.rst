@@ -41,8 +41,9 @@ the PLL. The two domains are asynchronous and meet only in the configuration
 crossing and in the synchronizer of the PLL's ``LOCK``.
 
 The sustained throughput is one sampled page every two cycles with random
-pages. The latency from request port to promotion port is 13 to 15 cycles and
-must never exceed 20 (see `Pipeline`_).
+pages. The latency from request port to promotion port is 13 to 15 cycles, or
+16 while the queue drains after a deferred epoch end, and must never exceed 20
+(see `Pipeline`_).
 
 Normal operation
 ----------------
@@ -142,10 +143,15 @@ order in which they were kept.
 
 With N = 2 and a request every cycle, a page at position 1 of one window and a
 page at position 0 of the next arrive on consecutive cycles, and the queue holds
-the pair. Because every window keeps exactly one request at a position inside
-it, the kept pages never run more than one slot ahead of the issue slots, so the
-queue never overflows at one request per cycle. Pages are dropped only while
-issue is stopped by a deferred epoch end (see `Deferral`_).
+the pair. A page kept at an edge at which the older of two queued pages issues
+is queued. Because every window keeps exactly one request at a position inside
+it, outside a deferred epoch end the kept pages never run more than one slot
+ahead of the issue slots, so the queue never overflows at one request per
+cycle. While issue is stopped by a deferred end the queue fills and kept pages
+are dropped (see `Deferral`_). After a deferred end the queue can stay full
+while requests come every cycle at N = 2, so kept pages can still be dropped,
+and a page can wait one slot more (16 cycles from request to promotion), until a
+gap in the eligible requests drains it.
 
 Hashes and Bloom stages
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +327,8 @@ that same edge makes room only for later updates.
 The FIFO is ``u_promo_fifo``, a fakeregfile_32x46. An entry holds the page in
 bits 27:0, the count in bits 39:28 and zeros in bits 45:40. Promotions leave on
 the promotion port in the order in which they were pushed, which is page order.
+After a transfer the next promotion in the FIFO is offered from the following
+edge, so the port passes at most one promotion every two cycles.
 
 Pipeline
 ~~~~~~~~
@@ -378,7 +386,7 @@ edge 3 is one edge later at every later stage.
        update), counter-table SRAM read
    * - 8
      - Bloom write, counter-table read data registered in each bank with the
-       survivor AND, insert and survivor counts
+       survivor AND, epoch insert count
    * - 9
      - counter-table compute (halve if stale, hit or allocate, pseudo-LRU,
        promotion rule, forward)
@@ -392,11 +400,19 @@ edge 3 is one edge later at every later stage.
    * - 13
      - promotion output register
 
+Every event passes one register before its statistic. ``requests``,
+``samples`` and ``samples_dropped`` count at edge 2, ``inserts`` and
+``survivors`` at edge 9, ``hits``, ``allocations``, ``evictions``,
+``promotions`` and ``promotions_dropped`` at edge 11, and ``epochs`` at the edge
+after the epoch end.
+
 The latency is measured from the edge that transfers a request to the first edge
 after which ``promo_valid`` is high with its promotion, with an empty FIFO and
 ``promo_ready`` high. There are no bank conflicts in this pipeline. It is 13 to
 15 cycles. The worst case comes at N = 2, when a page enters the queue on the
-cycle after the previous page and waits one extra slot. The limit is 20 cycles,
+cycle after the previous page and waits one extra slot. After a deferred epoch
+end a page can wait one slot more behind the pages left queued, and its latency
+is then 16 cycles (see `Issue queue and slots`_). The limit is 20 cycles,
 and the five spare cycles are kept for register stages that wire delay may need
 on the fan-out and collection paths.
 
@@ -517,16 +533,21 @@ A register written during a handshake is taken by the next one. The bounds that
 verification checks count only the cycles in which ``ring_clk`` runs:
 
 * a configuration write is in use in the core domain at most 10 ``ring_clk``
-  cycles after the edge at which its write response leaves the node,
+  cycles after the edge at which its write response leaves the node (the
+  ``ring_clk`` edge that samples the access, after which its response is on
+  ``ring_out_*``),
 * a statistics read returns counts taken in the core domain at most 10
   ``ring_clk`` cycles before the edge at which its response leaves the node.
 
 As built, a write is in use at most six ring cycles and three core cycles after
 its response, within seven ring cycles, and a read carries counts 16 to 43 ns
-old. A configuration value that has crossed is used by every unit from one edge
-on, except ``THRESHOLD``, which reaches the counter-table banks two edges later
-(see `Promotion`_). An operation uses either the old or the new value of a
-field, never a mix of the two.
+old. Counted from the edge that loads the core's copy, ``CTRL`` and
+``OPCODE_MASK`` are used from the edge after the load, ``SAMPLE_N``,
+``EPOCH_INSERTS`` and ``THRESHOLD`` two edges later, and ``EPOCH_CYCLES`` one
+edge later, ahead of its two compare cycles. A window therefore takes a new
+``SAMPLE_N`` only when its first sampler edge comes three or more edges after
+the load. An operation uses either the old or the new value of a field, never a
+mix of the two.
 
 ``ring_clk`` may stop and restart in functional mode while ``core_clk`` runs, at
 either level and in any phase of either handshake. It must stop and restart
@@ -580,11 +601,15 @@ belong to the old epoch and later pages to the new one.
        ``EPOCH_INSERTS`` or above. That page and all earlier pages belong to the
        old epoch, and every later page to the new one. When the limit is
        lowered below the count already reached, the epoch ends after the next
-       insert.
+       insert. With random pages the Bloom stages are full after about 44,500
+       inserts (16,384 × (1 + 1/2 + ... + 1/8)), so a higher limit, or one
+       lowered after that, is never reached and only ``EPOCH_CYCLES`` ends the
+       epoch.
    * - cycles
      - At the first issue edge at least ``EPOCH_CYCLES`` + 2 cycles after the
-       edge at which the previous epoch ended, or after the core saw the
-       initial pass end. The two extra cycles are those of the 32-bit compare,
+       edge at which the previous epoch ended, or after the edge at which the
+       core sees the initial pass end (the 257th edge after the release edge).
+       The two extra cycles are those of the 32-bit compare,
        which is split over two registers for timing. An epoch of L cycles
        therefore lasts L + 2 cycles for even L and L + 3 for odd L.
    * - both
@@ -648,12 +673,20 @@ set that the pass missed would be halved once too few, and after two epoch ends
 its parity would match E again, so its stale counts would pass as current.
 
 If the pass has not ended when a limit is reached, no further page issues until
-the pass has ended and every issued page has left the pipeline. The epoch then
-ends between the last issued page and the next. Pages already issued after the
-one that reached an insert limit belong to the old epoch in this case. The pass
-counts as running from the epoch end itself, so two epoch ends are never closer
-than the banks can report the new pass. While issue is stopped, the queue fills
-and further kept pages are dropped.
+the pass has ended and every issued page has left the pipeline. The page that
+issues at the edge at which the limit is reached still issues and belongs to the
+old epoch, and issue stops from the next issue edge. The epoch then ends between
+the last issued page and the next. Pages already issued after the one that
+reached an insert limit belong to the old epoch in this case. The pass counts as
+running from the epoch end itself, so two epoch ends are never closer than the
+banks can report the new pass. While issue is stopped, the queue fills and
+further kept pages are dropped.
+
+The epoch control sees the pass end at the edge after the pass's last write. The
+deferred end comes at the second edge after the later of that write and the
+counter-table write edge of the last issued page (edge 10 of `Pipeline`_ for a
+page issued at edge 2). No page issues at that edge, and issue resumes at the
+next issue edge.
 
 Deferral needs an epoch shorter than a pass (``EPOCH_INSERTS`` below about 300
 or ``EPOCH_CYCLES`` below about 600), or traffic that keeps one bank's read
@@ -665,8 +698,9 @@ Initial pass
 
 After the release of a core reset, the initial pass writes zeros to every set of
 every counter-table bank, one set per cycle, in 256 cycles. Every parity bit is
-then 0, equal to E. ``snoop_ready`` stays low until the pass has ended and the
-first configuration handshake after the release has loaded the core's copy.
+then 0, equal to E. ``snoop_ready`` is high from the 258th edge after the
+release edge, or from the edge after the first configuration load if that comes
+later.
 
 Resets
 ------
@@ -1883,7 +1917,7 @@ The plan's size for each count is in `Size`_.
 Nothing else at the ports and registers changes. The ports, their widths and
 timing, the ring registers with their fields, access and reset values, the
 statistics and the FIFO entry are the same at both counts. So are the Bloom
-stages and hashes, the pipeline schedule and the latency of 13 to 15 cycles,
+stages and hashes, the pipeline schedule and the latency of 13 to 16 cycles,
 the throughput of one page every two cycles, the epoch control and its
 deferral, the configuration crossing and the resets. For the same request
 stream the two levels can report different counts and promotions, because they
