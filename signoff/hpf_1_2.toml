@@ -82,6 +82,15 @@ names = ["snoop_addr[0]", "snoop_addr[1]", "snoop_addr[2]", "snoop_addr[3]", "sn
 reason = "the filter tracks 4 KiB pages, so the offset bits of the snooped address are never read"
 
 # crossings
+# The shift constraints leave scan_en free, so in shift the functional inputs reach their registers
+# as asynchronous inputs, bounded by one core period. The tester holds them still while the chains
+# shift and through each capture cycle.
+[[crossing]]
+scheme = "static"
+from = ["snoop_valid", "snoop_addr", "snoop_opcode", "promo_ready", "rbus_in_valid", "rbus_in_poison", "rbus_in_tag", "rbus_in_data", "ring_in_valid", "ring_in_cmd", "ring_in_addr", "ring_in_data", "ring_node_id"]
+modes = ["shift"]
+reason = "the functional inputs hold still while the chains shift and through capture at test_clk"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "u_pll.LOCK"]
