@@ -1016,3 +1016,50 @@ records of releases 2.0 and 2.1, and the release 2.1 record was read again.
        clock check's fix): ``make signoff``, every hand-off and every
        rejects target passed to the end, each level's hand-off before its
        rejects.
+
+Findings on the shift constraints
+---------------------------------
+
+The shift constraints of every release were read again against the
+requirements' rule that scan shift is timed for setup and hold at the slow and
+fast corners, in the sign-off and in the constraints handed off by mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - Every shift file held ``scan_en`` at 1. The timer passes no clock edge
+       through an ICG whose SE is held at 1, so the registers behind the
+       clock gates (1,966 of the 9,314 chain flops of ``hpf``) and every
+       memory clock pin of release 2.2 had no shift check in the delivered
+       constraints, in the post-route repair or in the hand-off files.
+     - high
+     - Every release's shift file leaves ``scan_en`` free with a bound of one
+       core period from the pin. A new own check times the delivered shift
+       files as they are and fails on a clock pin without a ``test_clk``
+       edge or an endpoint without a constraint.
+     - ``shift-scan-en``: SIGNOFF PASS and the new check at SS and FF for
+       all six levels on their released layouts; ``shift-handoff``: the
+       hand-off shift files pass it too.
+   * - R8-2
+     - With ``scan_en`` free the sign-off's crossing search follows the
+       functional inputs, which shift bounds with no clock, into their
+       registers (4,065 crossings on release 1.0).
+     - medium
+     - Each level lists them as one static crossing of the shift mode, since
+       the tester holds them still while the chains shift and through
+       capture. The sign-off prints the entry as not verified.
+     - ``shift-scan-en``: crossings pass at every level.
+   * - R8-3
+     - The floorplan stage of the flow did not hash the shift constraints of
+       release 1.2, which the flow's constraints read.
+     - low
+     - The stage's stamp holds the file.
+     - ``shift-layouts``: the four layouts rebuilt from synthesis have the
+       released DEFs.

@@ -30,6 +30,17 @@ and 8.5 ps in release 2.2. The figures are those of runs ``release-1.2``,
 ``release-2.0``, ``release-2.1`` and ``lp-record``, and each release's run
 record gives them at every corner.
 
+Functional inputs in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints bound the functional inputs and ``scan_en`` by one core
+period with no clock, so their paths have no hold check in shift, and the
+sign-off takes the functional inputs as a static crossing of the shift mode on
+its stated reason, without verifying it. The chip must hold them still while
+the chains shift and through each capture cycle (:doc:`integration`, *Test*).
+Run ``shift-scan-en`` covers it, in the run record *Shift timing behind the
+clock gates*.
+
 Failure rate of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

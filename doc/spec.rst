@@ -882,7 +882,10 @@ The block has two modes, functional (``test_mode`` = 0) and scan shift
 * The asynchronous inputs of both reset synchronizers are held inactive.
 
 Every clock gate is an ICG with its SE pin on ``scan_en``, so every gated clock
-runs during shift.
+runs during shift. The shift constraints leave ``scan_en`` free and bound it by
+one core period from the pin, because the timer passes no clock edge through a
+gate whose SE is held at 1. They therefore time every register and memory
+behind a gate, and the capture paths at ``test_clk`` as well.
 
 Scan chains
 ~~~~~~~~~~~

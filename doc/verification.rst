@@ -847,6 +847,29 @@ The check was added after release 2.2's clean run, so ``make signoff`` does not
 run it (run ``gate-scan-enable``). The shift-mode timing and the scan shift
 check also run on the routed netlist.
 
+Shift-mode constraints
+----------------------
+
+``make shift-timing``, one of the own checks of every level, reads the level's
+shift constraints exactly as delivered, with nothing freed, on the sign-off
+run's layout and parasitics at SS and FF (``scripts/check_shift_timing.tcl``).
+It fails on any register or memory clock pin that no ``test_clk`` edge
+reaches, and on any endpoint that has neither a clocked arrival nor a
+``set_max_delay`` bound. The timer lists an endpoint reached only from a port
+under ``set_max_delay`` as unconstrained too, because its arrival has no clock,
+so the check counts those apart, with the clock outputs and the spare flops
+whose clock pins are tied. ``check-handoff-sdc`` runs the same check on the
+hand-off files ``hpf_shift_ss.sdc`` and ``hpf_shift_ff.sdc``.
+
+Its bad inputs (``make shift-timing-rejects``, ``tests/shift_timing_rejects.sh``,
+on releases 1.0 and 2.2) hold ``scan_en`` at 1 again, which leaves the SI and D
+pins behind every clock gate without a constraint, and leave ``scan_en`` free
+without its bound, which leaves every scan-enable pin without one. On release
+1.0 the first fails on 2,942 endpoints and the second on 9,377, and on release
+2.2 on 2,946 and 10,078 (run ``shift-handoff``). The registers
+behind a stopped gate still show a clock arrival at their clock pins in the
+timer, so the endpoints are what the first bad input fails on.
+
 Not run
 -------
 

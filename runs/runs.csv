@@ -77,3 +77,9 @@ gate-scan-enable,2026-12-27,3921b46,"clock-gate scan-enable check on the main bu
 ci-2.2b,2026-12-27,3817cde,".ci/run in a clean clone with an empty environment and home, the four flows through placement beside make test (passed in 30.6 minutes beside the second clean release run; every part of make test passed, four floorplan checks passed and rejected their bad inputs)",,,,,,,,runs/release_2_2.rst
 release-2.2b,2026-12-27,39d3bb7,"layouts then make signoff from a clean checkout of 39d3bb7 (35568a4 with the clock check's fix) with an empty environment and home, then every hand-off and rejects target, each level's hand-off before its rejects (make signoff passed in 200.4 minutes: SIGNOFF PASS and own checks for 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2; hand-off of 1.2, 2.0, 2.1, 2.2 and rejects of 1.0 to 2.2 passed; DEFs of 1.0, 1.1, 2.0, 2.1 as released, 2.2 equal to the main build; 243 minutes in all)",126.6,0.0,8.5,0,0,53649,46710,runs/release_2_2.rst
 ci-2.2c,2026-12-27,46f99be,".ci/run in a clean clone with an empty environment and home, with only a 3-minute run beside it at its start (passed in 18.9 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/release_2_2.rst
+shift-trial,2026-12-27,32b5c40,"sign-off timing checks (--only timing) of release 1.0 with the shift files changed in the working tree to leave scan_en free without a bound (failed the constraints check: scan_en has no input delay in shift, 9,377 scan-enable pins unconstrained; slack, clocks, sdc and exceptions passed)",,,,,,,,runs/shift_scan_en.rst
+shift-layouts,2026-12-27,cebf9aa,"layouts of 1.0, 2.0, 2.1 and 2.2 from an empty build folder, then again from synthesis with the shift files that leave scan_en free with a 1 ns bound and the floorplan stamp holding hpf_shift_1_2.sdc, 8 threads each, four side by side (post-route repair found no new shift miss; final DEFs of all four as released)",,,,,,,,runs/shift_scan_en.rst
+shift-first,2026-12-27,cebf9aa,"make signoff on the main build (release 1.0 failed the crossing check: 4,065 unlisted crossings from the functional inputs in shift; stopped during release 1.0)",,,,,,,,runs/shift_scan_en.rst
+shift-scan-en,2026-12-27,69a4631,"make signoff on the main build, every level recorded in runs/signoff.csv (passed in 191 minutes: SIGNOFF PASS and every own check, the new shift timing check at SS and FF included, for 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2; every slack figure as released; timed endpoints up by the scan-enable pins)",,,,,,,,runs/shift_scan_en.rst
+ci-30a,2026-12-27,69a4631,".ci/run in a clean clone with an empty environment and home, beside the sign-off run shift-scan-en (passed in 27.0 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/shift_scan_en.rst
+shift-handoff,2026-12-28,69a4631,"make handoff-rel12, handoff-ct8, handoff-ct8-1100 and handoff-ct8-lp on the main build, each after its level's sign-off in shift-scan-en, then each level's rejects (all passed: hand-off shift files equal the final timing and pass the shift timing check; scan-port slacks moved by up to 2.2 ps; models within +0.01 and -0.06 ps; the shift timing check failed its two bad inputs on 1.0 and 2.2)",,,,,,,,runs/shift_scan_en.rst

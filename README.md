@@ -34,12 +34,20 @@ six levels, then every hand-off and rejects target, with the final DEFs of
 The runs are listed in `runs/runs.csv`, and each release's record in `runs/`
 gives every figure at every corner.
 
+The shift constraints of every release leave `scan_en` free with a 1 ns bound
+from 69a4631 on, so every register and memory behind a clock gate is timed in
+shift, and the hand-off files of releases 1.2 to 2.2 are those written from
+that commit. Run `shift-scan-en` signed off all six levels under them with
+`make signoff` on the main build, on their released layouts, and run
+`shift-handoff` wrote and checked the hand-off files again (record
+`runs/shift_scan_en.rst`). The targets below cite them.
+
 ## Targets
 
 | Target | Limit | 1.2 `hpf` | 2.0 `hpf_ct8` | 2.1 `hpf_ct8_1100` | 2.2 `hpf_ct8_lp` |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (2.1: 1.1 GHz) | +125.0 ps func, +176.6 ps shift (`release-1.2`) | +104.2 ps func, +46.5 ps shift (`release-2.0`) | +31.1 ps func, +209.8 ps shift at 909 ps (`release-2.1`) | +126.6 ps func, +29.0 ps shift (`lp-record`) |
-| Hold at SS, TT, FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`release-1.2`) | +9.0 ps func and shift FF (`release-2.0`) | +6.2 ps func FF, +6.8 ps shift FF (`release-2.1`) | +8.5 ps func and shift FF (`lp-record`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (2.1: 1.1 GHz) | +125.0 ps func, +176.6 ps shift (`shift-scan-en`) | +104.2 ps func, +46.5 ps shift (`shift-scan-en`) | +31.1 ps func, +209.8 ps shift at 909 ps (`shift-scan-en`) | +126.6 ps func, +29.0 ps shift (`shift-scan-en`) |
+| Hold at SS, TT, FF, 8 ps uncertainty | 0 | +2.55 ps func FF, +6.3 ps shift FF (`shift-scan-en`) | +9.0 ps func and shift FF (`shift-scan-en`) | +6.2 ps func FF, +6.8 ps shift FF (`shift-scan-en`) | +8.5 ps func and shift FF (`shift-scan-en`) |
 | Throughput, promotion latency | 2.0 cycles a page, 20 cycles | 2.0, 14 (`release-1.2`) | 2.0, 14 (`release-2.0`) | 2.0, 15 (`release-2.1`) | 2.0, 14 (`lp-record`) |
 | Line, branch coverage, mutants caught | 90%, 85% (control 70%) | 100%, 100%, 30 of 30 (control 19 of 20) (`release-1.2`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.0`) | 100%, 100%, 30 of 30 (control 20 of 20) (`release-2.1`) | 100%, 100%, 29 of 30 (control 20 of 20) (`lp-record`) |
 | Size | about 48,000 cells | 37,605 synthesized, 48,860 placed (`release-1.2`) | 41,227 synthesized, 53,497 placed (`release-2.0`) | 40,669 synthesized, 51,438 placed (`release-2.1`) | 41,041 synthesized, 53,649 placed (`lp-record`) |
@@ -49,8 +57,8 @@ gives every figure at every corner.
 | Static drop, analog supply | 2% | 0.073% VDDA, 0.855% VSSA (`release-1.2`) | 0.073% VDDA, 0.855% VSSA (`release-2.0`) | 0.073% VDDA, 0.855% VSSA (`release-2.1`) | 0.073% VDDA, 0.855% VSSA (`lp-record`) |
 | SLVT share | 32% | 1.9% (`release-1.0`) | 1.6% (`release-2.0`) | 2.5% (`release-2.1`) | 2.5% (`lp-record`) |
 | Spare cells | 1 to 2%, every logic cell within 22 um | 1.61% free, 19.4 um to a group (`release-1.1`) | 1.60%; 19.9 um to a free spare of every kind (`release-2.0`) | 1.67%; 20.0 um to a free spare of every kind (`release-2.1`) | 1.60%; 20.2 um to a free spare of every kind (`lp-record`) |
-| Scan ports against falling `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.2 ps at SS, `scan_out` early +3,061.6 ps at FF (`handoff-1.2`) | `scan_in` hold +2,973.6 ps at SS, `scan_out` early +3,052.2 ps at FF (`release-2.0`) | `scan_in` hold +2,970.8 ps at SS, `scan_out` early +3,063.3 ps at FF (`g11-handoff`) | `scan_in` hold +2,977.2 ps at SS, `scan_out` early +3,060.2 ps at FF (`lp-handoff`) |
-| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`handoff-1.2`) | +0.01 and -0.05 ps (`release-2.0`) | +0.01 and -0.06 ps (`g11-handoff`) | +0.01 and -0.06 ps (`lp-handoff`) |
+| Scan ports against falling `test_clk` | -2.0 to 2.0 ns | `scan_in` hold +2,965.9 ps at SS, `scan_out` early +3,062.9 ps at FF (`shift-handoff`) | `scan_in` hold +2,974.3 ps at SS, `scan_out` early +3,053.3 ps at FF (`shift-handoff`) | `scan_in` hold +2,971.7 ps at SS, `scan_out` early +3,063.5 ps at FF (`shift-handoff`) | `scan_in` hold +2,975.0 ps at SS, `scan_out` early +3,061.2 ps at FF (`shift-handoff`) |
+| Timing models against the flat block | 1 ps optimistic, 2 ps pessimistic | +0.01 and -0.05 ps (`shift-handoff`) | +0.01 and -0.05 ps (`shift-handoff`) | +0.01 and -0.06 ps (`shift-handoff`) | +0.01 and -0.06 ps (`shift-handoff`) |
 | Synchronizer failure rate at SS, clock jitter taken off | 0.01 FIT | 1.36e-5 FIT (`mtbf-jitter`) | 4.1e-5 FIT (`mtbf-jitter`) | 0.0067 FIT (`mtbf-jitter`) | 4.6e-4 FIT (`lp-record`) |
 | DRC, LVS, routing | clean | clean, deck on 87 of 432 windows (`release-1.2`) | clean, deck on 99 of 494 windows (`release-2.0`) | clean, deck on 99 of 494 windows (`release-2.1`) | clean, deck on 99 of 494 windows (`lp-record`) |
 | Power, workload `test=workload`, func, TT | 2.2: 76.0 mW | 85.6 mW (`release-1.2`) | 95.5 mW (`release-2.0`) | 102.2 mW (`release-2.1`) | 65.0 mW (`lp-record`) |
@@ -93,5 +101,6 @@ These items bear on accepting the hand-off. Every open item is in
 - With another driver than the board's, the timing models read up to about 4 ps optimistic on `rbus_in`.
 - The crossing-reset flops of releases 1.1 to 2.2 have no reset, so the first core reset after power-up or scan needs both clocks running.
 - No capture patterns are generated for any release.
+- Shift bounds the functional inputs and `scan_en` by 1 ns with no hold check, and the sign-off takes the functional inputs in shift as a static crossing on its stated reason.
 - The sign-off command counts one surviving mutant in release 2.2 (the ring clock mux held in test mode), which only the project's clock-mux test catches.
 - The final netlists are proved equal only by the sign-off command's check.
