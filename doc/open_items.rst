@@ -200,10 +200,12 @@ R3-8 (run ``eco_1_1_formal``).
 CI time
 ~~~~~~~
 
-CI took 18.9 minutes in a clean clone with the machine nearly idle (run
-``ci-2.2c``), within the 20 minutes aimed at, but 30.6 minutes beside a clean
-release run (``ci-2.2b``), so its time depends on what else the machine runs. The run record
-*Release 2.2*, *CI*, gives the runs.
+CI took 18.3 minutes in a clean clone with the machine nearly idle (run
+``ci-30b``), within the 20 minutes aimed at, but 27.0 minutes beside a
+sign-off run (``ci-30a``) and 30.6 minutes beside a clean release run
+(``ci-2.2b``), so its time depends on what else the machine runs. The run
+records *Release 2.2*, *CI*, and *Shift timing behind the clock gates* give the
+runs.
 
 Limits that differ from the requirements
 ----------------------------------------

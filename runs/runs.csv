@@ -83,3 +83,4 @@ shift-first,2026-12-27,cebf9aa,"make signoff on the main build (release 1.0 fail
 shift-scan-en,2026-12-27,69a4631,"make signoff on the main build, every level recorded in runs/signoff.csv (passed in 191 minutes: SIGNOFF PASS and every own check, the new shift timing check at SS and FF included, for 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2; every slack figure as released; timed endpoints up by the scan-enable pins)",,,,,,,,runs/shift_scan_en.rst
 ci-30a,2026-12-27,69a4631,".ci/run in a clean clone with an empty environment and home, beside the sign-off run shift-scan-en (passed in 27.0 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/shift_scan_en.rst
 shift-handoff,2026-12-28,69a4631,"make handoff-rel12, handoff-ct8, handoff-ct8-1100 and handoff-ct8-lp on the main build, each after its level's sign-off in shift-scan-en, then each level's rejects (all passed: hand-off shift files equal the final timing and pass the shift timing check; scan-port slacks moved by up to 2.2 ps; models within +0.01 and -0.06 ps; the shift timing check failed its two bad inputs on 1.0 and 2.2)",,,,,,,,runs/shift_scan_en.rst
+ci-30b,2026-12-28,1728744,".ci/run in a clean clone with an empty environment and home, with the machine nearly idle (passed in 18.3 minutes; every part of make test passed, four flows through placement with their floorplan checks and bad inputs)",,,,,,,,runs/shift_scan_en.rst

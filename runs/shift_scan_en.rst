@@ -203,6 +203,13 @@ with ``scan_en`` free but unbounded on 9,377 and 10,078 scan-enable pins. The
 hand-offs of 1.2, 2.0, 2.1 and 2.2 took 54, 56, 54 and 48 minutes beside the
 sign-off of the next level, and the rejects from seconds to 10.8 minutes a level.
 
+CI
+--
+
+``.ci/run`` passed in a clean clone with an empty environment and home at
+69a4631 in 27.0 minutes beside the sign-off (``ci-30a``), and at the records'
+commit in 18.3 minutes with the machine nearly idle (``ci-30b``).
+
 Not checked
 -----------
 
